@@ -34,6 +34,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin after floorplan and stitches eight chains after global placement"
 
+# Ports that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI response is OKAY (interface, AXI4-Lite registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb"]
+reason = "byte strobes and address bits 1:0 are ignored, since every register is a whole word (interface, AXI4-Lite registers)"
+
 # Power over the full-load window of the workload run
 [power]
 workload = "test=workload"

@@ -40,7 +40,12 @@ proc report_corner {name} {
   close $handle
 }
 
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# Fillers of every flavour, since each Vt has its own implant rows
+set fill_cells {}
+foreach flavour $vt_flavours {
+  set tag [string map {VT {}} $flavour]
+  lappend fill_cells FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag
+}
 set rcx_rules $platform_dir/rcx_patterns.rules
 
 if {$::env(ROUTE_STEP) eq "global"} {
@@ -88,12 +93,23 @@ utl::teeStringBegin
 detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/maze.log -verbose 1
 set text [utl::teeStringEnd]
 
-# The technology LEF has no antenna rules, so the check normally finds nothing. On global routes it
-# took 20 minutes, so it runs once the wires are real.
-if {[check_antennas -report_file $report_dir/route_antennas.txt]} {
+# Antennas, by the technology LEF's rules. ASAP7's has none, and the check then only costs about
+# 20 minutes to find nothing, so it runs where some layer has a rule.
+set antenna_layers 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer hasDefaultAntennaRule] || [$layer hasOxide2AntennaRule]} {
+    incr antenna_layers
+  }
+}
+if {$antenna_layers == 0} {
+  puts "route: no antenna rules in the technology LEF, nothing to repair"
+} elseif {[check_antennas -report_file $report_dir/route_antennas.txt]} {
   repair_antennas -iterations 5
   detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 }
+
+# The routed database before fill, so that a failure in the steps below costs no second route
+stage_save 5_2_route_unfilled
 
 # Fill every gap in the rows around the taps
 filler_placement $fill_cells
