@@ -151,7 +151,7 @@ signoff: handoff shift_sim
 # through global placement, the early sign-off on the placed database and the floorplan check.
 # Every step runs, and the closing line counts them.
 CI_OUT := build/ci
-CI_STEPS := ci-model ci-bench ci-place ci-early check-floorplan
+CI_STEPS := ci-model ci-bench row-sim ci-place ci-early check-floorplan
 
 .PHONY: ci ci-model ci-bench ci-early check-floorplan
 
@@ -177,7 +177,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # The project's own checks, one target each
-.PHONY: check-clock-tree check-vt-mix check-power-ratio four-state-sim check-liberty check-abutment checks
+.PHONY: check-clock-tree check-vt-mix check-power-ratio four-state-sim row-sim check-liberty check-abutment checks
 
 check-clock-tree:
 	openroad -no_init -exit scripts/check_clock_tree.tcl
@@ -191,10 +191,13 @@ check-power-ratio:
 four-state-sim:
 	bash scripts/four_state_sim.sh
 
+row-sim:
+	bash scripts/row_sim.sh
+
 check-liberty:
 	openroad -no_init -exit scripts/check_liberty.tcl
 
 check-abutment:
 	openroad -no_init -exit scripts/check_abutment.tcl
 
-checks: check-clock-tree check-vt-mix check-power-ratio four-state-sim check-liberty check-abutment
+checks: check-clock-tree check-vt-mix check-power-ratio four-state-sim row-sim check-liberty check-abutment

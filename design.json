@@ -59,7 +59,8 @@
       "+test=case +case=zero_ratio +seed=7",
       "+test=case +case=saturate +seed=8",
       "+test=stall +seed=9",
-      "+test=axi +seed=10"
+      "+test=axi +seed=10",
+      "+test=idle +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

@@ -49,9 +49,10 @@ S1     serious   Kernel {128,64,32,24,4,4,0,0} and one corrected   The RL ratio 
                  ratio saturates, and the bin grows to 1.94.       only a nonzero value over zero
                                                                    saturates
 S2     serious   Instance 3 in reset drops a point for instance 5  Recovery after a reset is         test=reset (recovery on
-                 and a credit word of instance 1, so their         specified: stop the dispatcher,   one instance); not tested with
-                 credits are lost for good.                        drain, wait for STATUS.idle,      several chained instances
-                                                                   reload two credits each
+                 and a credit word of instance 1, so their         specified: stop the dispatcher,   one instance); row bench
+                 credits are lost for good.                        drain, wait for STATUS.idle,      (three instances, resets in
+                                                                   reload two credits each           a jam and on a credit word),
+                                                                                                     scripts/row_sim.sh
 S3     serious   An idle Coates behind its gate misses rst_n and   Every unit gate is held open      test=reset (reset with Coates
                  keeps its pointer at 1 while hist_rx resets to    while reset is active; the gate   gated and at fill buffer 1)
                  0, so the block hangs.                            latency is in the minimum length

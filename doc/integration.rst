@@ -16,8 +16,9 @@ result chain. The hold of the hop rests on the input minimum of 0 ps and on the 
 registers being clocked near the block's mean clock arrival. The chip's tree must therefore
 deliver clk to all eight instances with matched latency.
 
-The west end of the row must tie hist_in_valid and res_in_valid low and may leave res_in_ready
-unconnected. The east end must drive res_out_ready from the collector.
+The dispatcher drives the histogram chain into the west end of the row. There res_in_valid must be
+tied low, and res_in_ready may be left unconnected. The east end must drive res_out_ready from the
+collector.
 
 Clocks
 ------

@@ -100,3 +100,9 @@ build = "python3 tests/faults/shift_view_arc.py hist_in_valid setup_rising 900"
 command = "openroad -exit -no_init scripts/check_abutment.tcl"
 says = "FAIL setup slack"
 needs = ["build/tench_rld/views/tench_rld_SS.lib", "build/tench_rld/views/tench_rld_FF.lib"]
+
+[[fault]]
+name = "coates_gate_reset"
+build = "python3 tests/faults/coates_gate_reset.py"
+command = "bash scripts/row_sim.sh"
+says = "row_sim: FAIL"

@@ -89,6 +89,7 @@ module tench_rld_tb;
   logic        s_axi_rvalid;
   logic        s_axi_rready = 1'b1;
   logic [7:0]  scan_out;
+  logic        scan_mode = 1'b0;
 
   tench_rld dut (
     .clk(clk),
@@ -122,7 +123,7 @@ module tench_rld_tb;
     .s_axi_rvalid(s_axi_rvalid),
     .s_axi_rready(s_axi_rready),
     .scan_en(1'b0),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_in(8'd0),
     .scan_out(scan_out)
   );
@@ -139,6 +140,17 @@ module tench_rld_tb;
 
   function automatic int random_below(input int limit);
     return int'(random_word() % unsigned'(limit));
+  endfunction
+
+  // AXI payloads while their valid is low, from their own generator so that the other sequences
+  // stay as they were
+  int unsigned payload_state = 32'h6C07_8965;
+
+  function automatic int unsigned payload_word();
+    payload_state = payload_state ^ (payload_state << 13);
+    payload_state = payload_state ^ (payload_state >> 17);
+    payload_state = payload_state ^ (payload_state << 5);
+    return payload_state;
   endfunction
 
   // Failures
@@ -553,6 +565,8 @@ module tench_rld_tb;
   bit          upstream_force = 1'b0;
   logic [31:0] upstream_forced = '0;
   int          ready_percent = 100;
+  bit          upstream_stream = 1'b0;
+  int          upstream_stream_phase = 0;
 
   function automatic logic [31:0] upstream_word();
     logic [31:0] word;
@@ -579,6 +593,9 @@ module tench_rld_tb;
       res_in_valid = 1'b1;
       res_in_data = upstream_forced;
       upstream_force = 1'b0;
+    end else if (upstream_stream) begin
+      res_in_valid = cycle % 2 == upstream_stream_phase;
+      res_in_data = res_in_valid ? upstream_word() : random_word();
     end else if (upstream_percent > 0 && random_below(100) < upstream_percent) begin
       res_in_valid = 1'b1;
       res_in_data = upstream_word();
@@ -901,8 +918,13 @@ module tench_rld_tb;
 
   // AXI4-Lite port, at the edges where the block's aclk rises
 
+  bit axi_check_off = 1'b0;
+
   task automatic check_axi();
     bit settled;
+    if (axi_check_off) begin
+      return;
+    end
     if (reset_run >= 10) begin
       axi_reset_seen = 1'b1;
       if (seen_s_axi_awready || seen_s_axi_wready || seen_s_axi_arready) begin
@@ -1054,8 +1076,15 @@ module tench_rld_tb;
         s_axi_wvalid = 1'b0;
         return;
       end
-      if (address_taken) s_axi_awvalid = 1'b0;
-      if (data_taken) s_axi_wvalid = 1'b0;
+      if (address_taken) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_awaddr = 12'(payload_word());
+      end
+      if (data_taken) begin
+        s_axi_wvalid = 1'b0;
+        s_axi_wdata = payload_word();
+        s_axi_wstrb = 4'(payload_word());
+      end
       if (slots == write_lead) s_axi_wvalid = !data_taken;
     end
 
@@ -1135,7 +1164,10 @@ module tench_rld_tb;
         s_axi_arvalid = 1'b0;
         return;
       end
-      if (address_taken) s_axi_arvalid = 1'b0;
+      if (address_taken) begin
+        s_axi_arvalid = 1'b0;
+        s_axi_araddr = 12'(payload_word());
+      end
     end
 
     hold = response_hold();
@@ -1277,6 +1309,20 @@ module tench_rld_tb;
     expect_reg(REG_DROPPED, 32'(dropped), 32'hFFFF_FFFF, {what, ", DROPPED"});
     reg_write(REG_STATUS, 32'(1) << status_bit);
     expect_reg(REG_STATUS, 32'd0, STICKY_BITS, {what, ", after write-1-to-clear"});
+  endtask
+
+  // The pipeline has a fixed latency, so PASS_CYCLES reads the planned pass exactly: 25 cycles with
+  // six taps and one more with eight
+  task automatic expect_pass_cycles(input string what);
+    logic [31:0] pass_cycles;
+    int planned;
+    planned = case_ntaps == 6 ? 25 : case_ntaps == 8 ? 26 : -1;
+    reg_read(REG_PASS_CYCLES, pass_cycles);
+    if (planned < 0) begin
+      fail($sformatf("%s: no planned pass for NTAPS %0d", what, case_ntaps));
+    end else if (pass_cycles[7:0] != 8'(planned)) begin
+      fail($sformatf("%s: PASS_CYCLES reads %0d, planned %0d", what, pass_cycles[7:0], planned));
+    end
   endtask
 
   task automatic expect_counters(input int points_in, input int points_out, input int dropped, input string what);
@@ -1497,9 +1543,7 @@ module tench_rld_tb;
     idle_end = $realtime / 1ns;
 
     reg_read(REG_PASS_CYCLES, pass_cycles);
-    if (pass_cycles[7:0] == 8'd0) begin
-      fail("PASS_CYCLES reads zero after the workload");
-    end
+    expect_pass_cycles("after the workload");
     expect_counters(case_points, case_points, 0, "after the workload");
     expect_reg(REG_STATUS, 32'h1, STICKY_BITS | 32'h1, "STATUS after the workload");
 
@@ -1603,6 +1647,11 @@ module tench_rld_tb;
     logic [63:0] old_word;
     logic [63:0] new_word;
     logic [63:0] word;
+    logic [31:0] staged_half;
+    logic [31:0] data;
+    int staged_slot;
+    int normal_reads;
+    int test_reads;
     int span;
     int point;
     int slot;
@@ -1654,6 +1703,101 @@ module tench_rld_tb;
     if (old_count == 0 || new_count == 0) begin
       fail("the reset sweep did not straddle the kernel commit");
     end
+
+    // A committed kernel and a staged low half of another meet a reset. The table keeps the
+    // committed word and never takes the staged half. The second round makes one table access more
+    // before the reset.
+    for (int round = 0; round < 2; round++) begin
+      slot = 10 + round;
+      staged_slot = 20 + round;
+      new_word = other_kernel(slot);
+      staged_half = ~kernel_table[staged_slot][31:0];
+      if (staged_half == new_word[31:0]) staged_half = staged_half ^ 32'h1;
+      if (round == 1) begin
+        reg_read(REG_KERNEL + 12'(8 * slot), data);
+      end
+      write_kernel(slot, new_word);
+      reg_write(REG_KERNEL + 12'(8 * staged_slot), staged_half);
+      reset_block(1'b0);
+      after_reset(1'b0);
+      expect_kernel(slot, new_word, $sformatf("kernel committed before reset %0d", round));
+      expect_kernel(staged_slot, kernel_table[staged_slot], $sformatf("kernel staged before reset %0d", round));
+      write_kernel(slot, kernel_table[slot]);
+    end
+
+    // In test mode the clock select passes clk to the aclk tree, so the slave answers reads twice
+    // as often. scan_mode changes only while rst_n is low.
+    read_rate(normal_reads);
+    reset_in_mode(1'b1);
+    wait_cycles(16);
+    read_rate(test_reads);
+    reset_in_mode(1'b0);
+    after_reset(1'b0);
+    $display("reset_axi: %0d reads in %0d cycles, %0d in test mode", normal_reads, RATE_CYCLES, test_reads);
+    if (test_reads < 2 * normal_reads - 2 || test_reads > 2 * normal_reads + 2) begin
+      fail($sformatf("%0d reads in test mode against %0d, so clk does not reach the aclk tree", test_reads,
+                     normal_reads));
+    end
+    first = outcomes.size();
+    send_local(0);
+    drain(first + 1, "reset_axi: point after test mode");
+  endtask
+
+  // Continuous reads of CONFIG, counting the responses. The AXI checker stays off until the next
+  // reset, because in test mode the slave no longer runs on the chip's aclk.
+  localparam int RATE_CYCLES = 256;
+
+  task automatic read_rate(output int responses);
+    bit last_rvalid;
+    bit last_arready;
+    int waited;
+    axi_check_off = 1'b1;
+    s_axi_araddr = REG_CONFIG;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b1;
+    responses = 0;
+    last_rvalid = 1'b0;
+    repeat (RATE_CYCLES) begin
+      @(negedge clk);
+      if (s_axi_rvalid && !last_rvalid) begin
+        responses++;
+        if (s_axi_rdata[3:0] != 4'(case_ntaps) || s_axi_rresp != 2'b00) begin
+          fail($sformatf("read of CONFIG returned %08h, response %0d", s_axi_rdata, s_axi_rresp));
+        end
+      end
+      last_rvalid = s_axi_rvalid;
+    end
+
+    // arvalid stays up until the slave takes the address, which drops arready
+    last_arready = s_axi_arready;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      if (waited > 64) begin
+        fail("continuous read never ended");
+        break;
+      end
+      if (last_arready && !s_axi_arready) break;
+      last_arready = s_axi_arready;
+    end while (1'b1);
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = 12'(payload_word());
+    wait_cycles(16);
+    s_axi_rready = axi_response_delay == 0;
+  endtask
+
+  // rst_n low for 16 rising edges, with scan_mode set to the given level half way
+  task automatic reset_in_mode(input bit mode);
+    rst_n = 1'b0;
+    reset_count++;
+    wait_cycles(RESET_CYCLES / 2);
+    scan_mode = mode;
+    if (!mode) begin
+      axi_check_off = 1'b0;
+    end
+    wait_cycles(RESET_CYCLES / 2);
+    rst_n = 1'b1;
   endtask
 
   // Test framing
@@ -1803,7 +1947,6 @@ module tench_rld_tb;
 
   task automatic test_case();
     logic [31:0] status;
-    logic [31:0] pass_cycles;
     int first;
 
     upstream_percent = 25;
@@ -1819,10 +1962,7 @@ module tench_rld_tb;
     drain(first + case_points, {"case ", case_name});
     expect_counters(case_points, case_points, 0, {"case ", case_name});
     expect_reg(REG_STATUS, 32'h1, STICKY_BITS | 32'h1, {"STATUS after case ", case_name});
-    reg_read(REG_PASS_CYCLES, pass_cycles);
-    if (pass_cycles[7:0] == 8'd0) begin
-      fail("PASS_CYCLES reads zero");
-    end
+    expect_pass_cycles({"case ", case_name});
   endtask
 
   // Test stall
@@ -1871,6 +2011,121 @@ module tench_rld_tb;
     ready_percent = 100;
     drain(first + stall_points, "stall");
     expect_counters(stall_points, stall_points, 0, "stall");
+  endtask
+
+  // Test idle
+
+  // One trial of three points. a and b spend both credits, and c follows once Coates has finished
+  // b, so c has to wait for the corrected buffer that the RL engine holds for a. c's last beat is
+  // placed at an offset from a's result header, or just after that header when late is set.
+  int trial_packet_delay = 0;
+
+  task automatic wait_trial(input int trial, input int offset, input bit late, output int last_offset,
+                            output int credit_offset);
+    int first;
+    int credit_base;
+    int a_send;
+    int c_send;
+    int c_last;
+    first = outcomes.size();
+    credit_base = credit_edges.size();
+    send_local((3 * trial) % case_points);
+    a_send = send_count - 1;
+    send_local((3 * trial + 1) % case_points);
+    wait_credits(2, 4000, "idle: credits of a and b");
+    wait_cycles(100);
+    if (late) begin
+      wait_outcomes(first + 1, 8000, "idle: packet of a");
+      send_local((3 * trial + 2) % case_points);
+    end else begin
+      send_local((3 * trial + 2) % case_points, EXPECT_RESULT, '0,
+                 send_header_edge[a_send] + trial_packet_delay + offset - (POINT_BEATS - 1));
+    end
+    c_send = send_count - 1;
+    drain(first + 3, $sformatf("idle: trial %0d", trial));
+    if (outcomes.size() < first + 3 || credit_edges.size() < credit_base + 3) begin
+      last_offset = 0;
+      credit_offset = 0;
+      return;
+    end
+    if (trial == 0) begin
+      trial_packet_delay = outcomes[first].header_edge - send_header_edge[a_send];
+    end
+    c_last = send_header_edge[c_send] + POINT_BEATS - 1;
+    last_offset = c_last - outcomes[first].header_edge;
+    credit_offset = credit_edges[credit_base + 2] - outcomes[first].header_edge;
+    if (!late && last_offset != offset) begin
+      fail($sformatf("bench placed c's last beat at %0d, not %0d, from a's packet", last_offset, offset));
+    end
+  endtask
+
+  task automatic test_idle();
+    logic [31:0] status;
+    int last_offset;
+    int credit_offset;
+    int after_release;
+    int after_last;
+    int boundary;
+    int expected;
+    int trials;
+    int upstream;
+    bit seen_wait;
+    bit seen_late;
+
+    // A late c gives its own latency from last beat to credit, an early c the latency from the
+    // release of a's buffer to its credit, measured from a's packet
+    wait_trial(0, 0, 1'b1, last_offset, credit_offset);
+    after_last = credit_offset - last_offset;
+    wait_trial(1, -1500, 1'b0, last_offset, credit_offset);
+    after_release = credit_offset;
+    if (after_release <= last_offset + after_last) begin
+      fail($sformatf("an early c did not wait: credit %0d cycles after a's packet, last beat at %0d", credit_offset,
+                     last_offset));
+    end
+    $display("idle: c's credit %0d cycles after its last beat, or %0d after a's packet when it waits", after_last,
+             after_release);
+
+    // Swept across the release. c starts when the later of its last beat and the free buffer comes.
+    boundary = after_release - after_last;
+    seen_wait = 1'b0;
+    seen_late = 1'b0;
+    trials = 2;
+    for (int step = -2; step <= 2; step++) begin
+      wait_trial(trials, boundary + step, 1'b0, last_offset, credit_offset);
+      trials++;
+      expected = last_offset + after_last > after_release ? last_offset + after_last : after_release;
+      if (credit_offset != expected) begin
+        fail($sformatf("c's last beat %0d cycles from a's packet: credit at %0d, expected %0d", last_offset,
+                       credit_offset, expected));
+      end
+      if (last_offset + after_last < after_release) seen_wait = 1'b1;
+      if (last_offset + after_last > after_release) seen_late = 1'b1;
+    end
+    if (!seen_wait || !seen_late) begin
+      fail("the sweep did not straddle the release of the corrected buffer");
+    end
+    expect_counters(3 * trials, 3 * trials, 0, "idle: after the trials");
+
+    // STATUS.idle with only upstream words passing, one every other cycle, in both phases against
+    // the reads
+    upstream = upstream_words;
+    for (int phase = 0; phase < 2; phase++) begin
+      upstream_stream_phase = phase;
+      upstream_stream = 1'b1;
+      wait_cycles(10);
+      for (int read = 0; read < 3; read++) begin
+        reg_read(REG_STATUS, status);
+        if (status[0]) begin
+          fail($sformatf("STATUS.idle set while upstream words pass (phase %0d)", phase));
+        end
+      end
+      upstream_stream = 1'b0;
+      wait_upstream_drained();
+    end
+    if (upstream_words - upstream < 20) begin
+      fail($sformatf("only %0d upstream words passed during the STATUS reads", upstream_words - upstream));
+    end
+    expect_reg(REG_STATUS, 32'h1, STICKY_BITS | 32'h1, "STATUS once the upstream words have left");
   endtask
 
   // Test axi
@@ -2208,7 +2463,7 @@ module tench_rld_tb;
       clock();
     join_none
 
-    if (!(test_name inside {"workload", "reset", "reset_axi", "framing", "case", "stall", "axi"})) begin
+    if (!(test_name inside {"workload", "reset", "reset_axi", "framing", "case", "stall", "axi", "idle"})) begin
       fail({"unknown test ", test_name});
       $fatal(1, "unknown test");
     end
@@ -2222,6 +2477,7 @@ module tench_rld_tb;
       "framing": test_framing();
       "case": test_case();
       "stall": test_stall();
+      "idle": test_idle();
       default: test_axi();
     endcase
 
