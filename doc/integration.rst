@@ -34,6 +34,16 @@ relation the block's aclk rises on the same clk edge as the controller's. A phas
 cycle early or late inverts the block's aclk, and the AXI paths, which sign off against a 2 ns
 aclk, then have half the time.
 
+Timing views
+------------
+
+The hand-off Liberty models (SS, TT and FF) relate every port to clk. The AXI ports are timed
+against the block's aclk, which it makes itself, and their arcs refer to the rising clk edge on
+which aclk rises, measured through the divider flop, the clock select and the aclk tree. The models
+cannot say that only every other clk edge carries an AXI transfer, so the chip times the AXI paths
+with a multicycle of two clk cycles for setup and one for hold, as it does inside its own
+controller.
+
 Reset
 -----
 

@@ -18,9 +18,12 @@ set build [setting LIBERTY_BUILD build/checks/liberty]
 # Both sides are timed at the pins, from an ideal clock edge at clk, with zero port delays, ideal input
 # edges and the same loads. A view written with driving cells in its SDC counts their delay into its arcs,
 # so that the top would count it twice, and it shows here as an offset.
+# The AXI ports are timed against clk as well, since the view relates them to the clk edge on which aclk
+# rises. A delay against aclk would start at aclk's own source (the clock select), about a hundred
+# picoseconds after that edge. Every aclk edge lies on a rising clk edge, so the clk period is the setup
+# relationship in both domains.
 set input_slew_ps 0
 set loads_ff {s_axi_* 8 * 4}
-set port_clocks {s_axi_* aclk * clk}
 
 proc port_setting {table port} {
     foreach {pattern value} $table {
@@ -221,17 +224,13 @@ set outputs {}
 foreach port [get_ports *] {
     set name [get_full_name $port]
     if {$name eq "clk" || [get_property $port direction] ni {input output}} continue
-    set clock [port_setting $port_clocks $name]
-    if {$side eq "view"} {
-        set clock clk
-    }
     if {[get_property $port direction] eq "input"} {
         set_input_transition $input_slew_ps $port
-        set_input_delay 0 -clock $clock $port
+        set_input_delay 0 -clock clk $port
         lappend inputs $port
     } else {
         set_load [port_setting $loads_ff $name] $port
-        set_output_delay 0 -clock $clock $port
+        set_output_delay 0 -clock clk $port
         lappend outputs $port
     }
 }
@@ -242,16 +241,27 @@ set_propagated_clock [all_clocks]
 # With zero port delays and an ideal clock at the ports, the setup requirement of an input is the period
 # less its slack and the hold requirement its negative hold slack. An output's latest arrival is the
 # period less its slack, and its earliest arrival its hold slack.
+# A port that reaches no check, such as an unused input, still shows a finite slack here against a
+# required time of zero, so a port counts as timed only where some path starts or ends at it.
 proc timed {value} {
     expr {[string is double -strict $value] && abs($value) < 1e20}
 }
 
+proc checked {port direction} {
+    set option [expr {$direction eq "input" ? "-from" : "-to"}]
+    llength [find_timing_paths $option $port -path_delay min_max -group_path_count 1]
+}
+
+set period [get_property [get_clocks clk] period]
 set stream [open $build/${side}_$corner.txt w]
 foreach port [concat $inputs $outputs] {
     set name [get_full_name $port]
-    set period [get_property [get_clocks [expr {$side eq "view" ? "clk" : [port_setting $port_clocks $name]}]] period]
-    set late [get_property $port slack_max]
-    set early [get_property $port slack_min]
+    set late none
+    set early none
+    if {[checked $port [get_property $port direction]]} {
+        set late [get_property $port slack_max]
+        set early [get_property $port slack_min]
+    }
     if {$port in $inputs} {
         puts $stream "$name setup [expr {[timed $late] ? $period - $late : {none}}]"
         puts $stream "$name hold [expr {[timed $early] ? -$early : {none}}]"

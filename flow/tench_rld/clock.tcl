@@ -406,6 +406,8 @@ if {$::env(CLOCK_STEP) eq "gated"} {
 
 # Hold at the fast corner alone, with a margin, in functional mode
 set corners {fast}
+# A margin of 25 ps took 8,500 hold buffers against 3,900 at 10 ps. The few endpoints that routing
+# takes below zero (9 ps at most in run 13) are left to the ECO on the routed database.
 set hold_margin_ps 10
 if {$::env(CLOCK_STEP) eq "hold"} {
   stage_open $build_dir/4_2_cts_gated.odb
@@ -421,13 +423,28 @@ if {$::env(CLOCK_STEP) eq "hold"} {
   exit
 }
 
-# Then the shift paths with the shift constraints alone, which also clock the aclk registers from clk
+# Then the shift paths with the shift constraints alone, which also clock the aclk registers from clk.
+# Shift mode has no divided clock, so both corners can share this session: the slow one for the
+# slew of the scan_en tree, the fast one for hold.
+set corners {slow fast}
 stage_open $build_dir/4_3_cts_hold.odb
 set ::clock_tree_built 1
 set ::env(SDC_FILE) constraints/shift.sdc
 stage_read_sdc
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# scan_en and its tree
+# Every other step holds scan_en constant, so buffer_ports and repair_design left its 7,000-pin net
+# unbuffered. Here it is live: it gets a port buffer beside its pin, and repair_design builds its tree.
+set scan_en_box [[[ord::get_db_block] findBTerm scan_en] getBBox]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_en_port_buffer \
+  -location [list [expr {[$scan_en_box xCenter] / double($dbu)}] [expr {[$scan_en_box yCenter] / double($dbu)}]]
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement
 check_placement

@@ -42,10 +42,15 @@ set hold_cycles [expr {$shift_period_cycles - 1}]
 set_multicycle_path -setup $shift_period_cycles -from [get_ports scan_en]
 set_multicycle_path -hold $hold_cycles -from [get_ports scan_en]
 
-# The platform has one extraction model, so each corner's SPEF is the same extraction under its own name
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $view_dir/${design}_${view_corner}.spef
+# The platform has one extraction model, so each corner's SPEF is the same extraction under its own name.
+# VIEW_SPEF names a SPEF to hand off instead, for a database that has no detailed routing yet.
+if {[info exists ::env(VIEW_SPEF)]} {
+  file copy -force $::env(VIEW_SPEF) $view_dir/${design}_${view_corner}.spef
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $view_dir/${design}_${view_corner}.spef
+}
 read_spef -corner $corner_name $view_dir/${design}_${view_corner}.spef
 
 # Timing of the routed block at this corner, and its clocks: insertion delay and skew over every
@@ -86,6 +91,11 @@ foreach pin [all_registers -clock_pins] {
 puts $handle [format "%s worst register clock pin slew %.1f ps" $view_corner [expr {$slew * 1e12}]]
 close $handle
 
+# OpenSTA reduces each net's parasitics once, at the first timing after read_spef, and keeps them
+# when a port load changes. write_timing_model takes the SDC loads away and adds its table loads
+# on top, so with the reduction above the outputs would count the SDC load twice (about 12 ps at
+# 4 fF). Reading the SPEF again has the nets reduced without those loads.
+read_spef -corner $corner_name $view_dir/${design}_${view_corner}.spef
 write_timing_model -scene $corner_name -library_name ${design}_${view_corner} -cell_name $design \
   $view_dir/${design}_${view_corner}.lib
 
@@ -95,3 +105,180 @@ if {$view_corner eq "SS"} {
   write_sdc $view_dir/$design.sdc
   file copy -force $build_dir/6_final.v $view_dir/$design.v
 }
+
+# AXI port arcs
+# write_timing_model relates a port only to clocks defined on ports, and aclk is generated inside at
+# the clock select, so every s_axi_* pin comes out without arcs. We time these ports against clk and
+# add their arcs to the cell it wrote. Each aclk edge is launched by a rising clk edge through the
+# divider flop, so every arc refers to the clk rising edge on which its aclk edge occurs.
+# The constraints are changed below as write_timing_model changes them (no derates, no port budgets,
+# no uncertainty), so this step must stay after everything else the session writes.
+unset_timing_derate
+set_clock_uncertainty 0 [all_clocks]
+set_cmd_units -time ps -capacitance fF
+set clock_period [expr {[get_property [get_clocks clk] period] * 1e-12}]
+
+set axi_inputs {}
+set axi_outputs {}
+foreach port [get_ports s_axi_*] {
+  if {[get_property $port direction] eq "input"} {
+    lappend axi_inputs $port
+  } else {
+    lappend axi_outputs $port
+  }
+}
+
+# Inputs
+# A zero delay from an ideal clk edge is added beside each budget, which sdc.tcl does not let us
+# replace. Every capture edge reached from clk lies one clk period later, so the setup requirement
+# is the period less the slack of that launch, and the hold requirement its negative hold slack.
+# An input that reaches no check (the unused address and strobe bits) still shows a finite slack
+# against a required time of zero, so it is left out. Those inputs are found before find_requireds,
+# because a find_timing_paths call after it left every required time read below at zero.
+set timed_inputs {}
+foreach port $axi_inputs {
+  if {[llength [find_timing_paths -from $port -path_delay min_max -group_path_count 1]]} {
+    lappend timed_inputs $port
+  }
+}
+foreach port $timed_inputs {
+  set_input_delay -add_delay 0 -clock clk $port
+}
+sta::find_requireds
+set arcs {}
+foreach port $timed_inputs {
+  set name [get_full_name $port]
+  set vertex [lindex [[sta::get_port_pin_error port $port] vertices] 0]
+  foreach {side type} {min hold_rising max setup_rising} {
+    foreach rf {rise fall} {
+      set paths [$vertex path_iterator $rf $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        set slack [$path slack]
+        if {![regexp {^\S+ \S+ [v^](min|max) clk \^ .* input } [$path tag]] || abs($slack) > 1e-6} continue
+        set value [expr {($side eq "max" ? $clock_period - $slack : -$slack) * 1e12}]
+        if {[dict exists $arcs $name $type $rf]} {
+          set value [expr {max($value, [dict get $arcs $name $type $rf])}]
+        }
+        dict set arcs $name $type $rf $value
+      }
+      $paths finish
+    }
+  }
+}
+
+# Outputs
+# The latest arrival after the launching clk edge, at each load of the table. Arrivals that start
+# at an input port belong to the budgets, not to the block.
+# The SPEF is read again after each load, for the reason given at write_timing_model.
+set axi_loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16}
+foreach load $axi_loads {
+  set_load $load $axi_outputs
+  read_spef -corner $corner_name $view_dir/${design}_${view_corner}.spef
+  sta::find_requireds
+  foreach port $axi_outputs {
+    set name [get_full_name $port]
+    set vertex [lindex [[sta::get_port_pin_error port $port] vertices] 0]
+    foreach rf {rise fall} {
+      set latest {}
+      set paths [$vertex path_iterator $rf max]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        set tag [$path tag]
+        if {[string match "* input *" $tag]} continue
+        if {![regexp {^\S+ \S+ [v^]max (\S+) ([v^]) } $tag -> clock mark]} {
+          error "views: unexpected tag at $name: $tag"
+        }
+        set edge_time [[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]
+        if {abs(fmod($edge_time + $clock_period / 2, $clock_period) - $clock_period / 2) > 1e-15} {
+          error "views: $name is launched by a $clock edge that is no rising edge of clk"
+        }
+        set arrival [expr {([$path arrival] - $edge_time) * 1e12}]
+        if {$latest eq "" || $arrival > $latest} {
+          set latest $arrival
+        }
+      }
+      $paths finish
+      if {$latest ne ""} {
+        set entries [expr {[dict exists $arcs $name rising_edge $rf] ? [dict get $arcs $name rising_edge $rf] : {}}]
+        lappend entries [list $latest [expr {[$vertex slew $rf max] * 1e12}]]
+        dict set arcs $name rising_edge $rf $entries
+      }
+    }
+  }
+}
+
+# Timing groups in the form write_timing_model uses, added inside each pin group
+proc constraint_group {indent type values} {
+  set text "$indent  timing() \{\n$indent    related_pin : \"clk\";\n$indent    timing_type : $type;\n"
+  foreach rf {rise fall} {
+    if {[dict exists $values $rf]} {
+      append text "$indent    ${rf}_constraint(scalar) \{\n$indent      values(\"[format %.5f [dict get $values $rf]]\");\n$indent    \}\n"
+    }
+  }
+  return "$text$indent  \}"
+}
+
+proc edge_group {indent template loads values} {
+  set index [join [lmap load $loads {format %.5f $load}] ",  "]
+  set text "$indent  timing() \{\n$indent    related_pin : \"clk\";\n$indent    timing_type : rising_edge;\n"
+  foreach rf {rise fall} {
+    if {![dict exists $values $rf]} continue
+    if {[llength [dict get $values $rf]] != [llength $loads]} {
+      error "views: the $rf arrivals of an AXI output miss some loads"
+    }
+    foreach {table position} [list cell_$rf 0 ${rf}_transition 1] {
+      set numbers [join [lmap entry [dict get $values $rf] {format %.5f [lindex $entry $position]}] ","]
+      append text "$indent    $table\($template\) \{\n$indent      index_1(\"$index\");\n$indent      values(\"$numbers\");\n$indent    \}\n"
+    }
+  }
+  return "$text$indent  \}"
+}
+
+set lib_file $view_dir/${design}_${view_corner}.lib
+set handle [open $lib_file]
+set text [read $handle]
+close $handle
+if {![regexp {lu_table_template\((\w+)\)} $text -> template]} {
+  error "views: $lib_file has no table template"
+}
+set lines {}
+set pin ""
+set added 0
+foreach line [split $text "\n"] {
+  if {[regexp {^(\s*)pin\("([^"]+)"\) \{$} $line -> indent name] && [dict exists $arcs $name]} {
+    set pin $name
+    set pin_indent $indent
+  } elseif {$pin ne "" && [regexp {timing_type : (\w+);} $line -> type] && [dict exists $arcs $pin $type]} {
+    error "views: $pin already has a $type arc in $lib_file"
+  } elseif {$pin ne "" && $line eq "$pin_indent\}"} {
+    dict for {type values} [dict get $arcs $pin] {
+      if {$type eq "rising_edge"} {
+        lappend lines [edge_group $pin_indent $template $axi_loads $values]
+      } else {
+        lappend lines [constraint_group $pin_indent $type $values]
+      }
+    }
+    incr added
+    set pin ""
+  }
+  lappend lines $line
+}
+if {$added != [dict size $arcs]} {
+  error "views: found $added of the [dict size $arcs] AXI pins in $lib_file"
+}
+set handle [open $lib_file w]
+puts -nonewline $handle [join $lines "\n"]
+close $handle
+
+# Count of AXI ports with arcs, beside the block's timing
+set timed {input 0 output 0}
+foreach port [concat $axi_inputs $axi_outputs] {
+  if {[dict exists $arcs [get_full_name $port]]} {
+    dict incr timed [get_property $port direction]
+  }
+}
+set handle [open $report_dir/views_timing_${view_corner}.txt a]
+puts $handle [format "%s AXI ports with arcs: inputs %d of %d, outputs %d of %d" $view_corner \
+  [dict get $timed input] [llength $axi_inputs] [dict get $timed output] [llength $axi_outputs]]
+close $handle
