@@ -86,17 +86,18 @@ ci-place: global_place
 clean:
 	rm -rf $(BUILD_DIR)
 
-# Back end: clock tree in four steps, global and detailed routing, the final database and GDS,
+# Back end: clock tree in four steps, global and detailed routing, the closing ECO, the final database and GDS,
 # the hand-off views (one corner a session) and the scan shift simulation
 CLOCK_INPUTS := $(SDC_FILE) constraints/shift.sdc $(LIB_TCL) $(SETUP) $(FLOW_DIR)/clock.tcl
 ROUTE_INPUTS := $(SDC_FILE) $(LIB_TCL) $(SETUP) $(FLOW_DIR)/route.tcl
-FINAL_INPUTS := $(BUILD_DIR)/5_route.odb $(LIB_TCL) $(SETUP) $(FLOW_DIR)/final.tcl
+ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef $(SDC_FILE) $(LIB_TCL) $(SETUP) $(FLOW_DIR)/eco_close.tcl
+FINAL_INPUTS := $(BUILD_DIR)/5_eco.odb $(LIB_TCL) $(SETUP) $(FLOW_DIR)/final.tcl scripts/render_routed.py
 VIEWS_INPUTS := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.v $(SDC_FILE) $(LIB_TCL) $(SETUP) $(FLOW_DIR)/views.tcl
 SHIFT_SIM_INPUTS := $(BUILD_DIR)/6_final.v $(BUILD_DIR)/reports/scan_chains.txt scripts/shift_sim.sh \
   tb/tench_rld_shift_tb.sv tb/asap7_cells.sv models/fakeram_256x64.sv models/fakeram7_128x64.sv
 ICARUS_VERSION := iverilog -V 2>&1 | head -n 1
 
-.PHONY: cts_trunk cts_gated cts_hold cts global_route route final views views_SS views_TT views_FF shift_sim
+.PHONY: cts_trunk cts_gated cts_hold cts global_route route eco eco_leakage final views views_SS views_TT views_FF shift_sim
 
 cts_trunk: place
 	$(call stage,cts_trunk,$(BUILD_DIR)/4_1_cts_trunk.odb,$(BUILD_DIR)/3_place.odb $(CLOCK_INPUTS),$(OPENROAD_VERSION),CLOCK_STEP=trunk $(OPENROAD) $(FLOW_DIR)/clock.tcl)
@@ -116,8 +117,17 @@ global_route: cts
 route: global_route
 	$(call stage,route,$(BUILD_DIR)/5_route.odb,$(BUILD_DIR)/5_1_grt.odb $(ROUTE_INPUTS),$(OPENROAD_VERSION),ROUTE_STEP=detail $(OPENROAD) $(FLOW_DIR)/route.tcl)
 
-final: route
-	$(call stage,final,$(BUILD_DIR)/6_final.gds,$(FINAL_INPUTS),$(OPENROAD_VERSION),$(OPENROAD) $(FLOW_DIR)/final.tcl)
+# The closing ECO on the routed database: the last hold misses and slews, then a reroute
+eco: route
+	$(call stage,eco,$(BUILD_DIR)/5_eco.odb,$(ECO_INPUTS),$(OPENROAD_VERSION),$(OPENROAD) $(FLOW_DIR)/eco_close.tcl)
+
+# Leakage recovery by Vt swap on the ECO's database. It is not part of the chain to final: it has run
+# only on a global-routed stand-in, and idle power meets its limit without it.
+eco_leakage: eco
+	$(call stage,eco_leakage,$(BUILD_DIR)/5_eco_leakage.odb,$(BUILD_DIR)/5_eco.odb $(SDC_FILE) $(LIB_TCL) $(SETUP) $(FLOW_DIR)/eco_leakage.tcl,$(OPENROAD_VERSION),ECO_STEP=leakage $(OPENROAD) $(FLOW_DIR)/eco_leakage.tcl)
+
+final: eco
+	$(call stage,final,$(BUILD_DIR)/6_final.gds,$(FINAL_INPUTS),$(OPENROAD_VERSION),FINAL_SOURCE=$(BUILD_DIR)/5_eco.odb $(OPENROAD) $(FLOW_DIR)/final.tcl)
 
 views: views_SS views_TT views_FF
 

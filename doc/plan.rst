@@ -272,8 +272,10 @@ core                140.454 x 176.580 um    24,801 um2
 utilisation         54.02%
 ==================  ======================  ==============
 
-These sizes follow the current synthesis and become fixed at RTL freeze, which has not been
-declared yet.
+The RTL is frozen, and with it this outline: the flow now takes the die and core above as given
+(flow/tench_rld/setup.tcl) instead of deriving them, so a later RTL change that grows the logic
+shows as a higher utilisation, not as a larger block. After the freeze an RTL change needs a reason
+from a report, a review or a failing test.
 
 The fill buffers and u_kern stand against the west core edge, the corrected buffers in a column
 between Coates and the RL datapath, and the estimate buffers against the east core edge. Every

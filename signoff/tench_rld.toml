@@ -34,6 +34,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin after floorplan and stitches eight chains after global placement"
 
+# The AXI clock divider is clocked at the clk root, ahead of the register tree, so that aclk's own
+# tree can start from it and stay within its insertion limit. Its D input is the aclk_phase port, which
+# the chip retimes beside each instance.
+[[timing.offset]]
+name = ["u_clock_reset.aclk_divided"]
+reason = "the aclk divider flop is clocked at the clk root to start the aclk tree; the chip retimes aclk_phase beside each instance (integration notes, Clocks)"
+
 # Ports that the interface fixes
 [[allow]]
 what = "constant_output"

@@ -70,6 +70,9 @@ if {[llength $empty]} {
   error "final: [llength $empty] errors in the stream; see $build_dir/logs/stream.log"
 }
 
+# Picture of the routed block
+exec $::env(PYTHON_EXE) scripts/render_routed.py $build_dir/6_final.gds $report_dir/route.png
+
 set handle [open $report_dir/final.txt w]
 puts $handle "Source: $source_db"
 puts $handle "Instances: [llength [[ord::get_db_block] getInsts]]"

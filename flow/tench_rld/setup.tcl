@@ -36,9 +36,9 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 set abc_driver BUFx2_ASAP7_75t_L
 set abc_load_ff 3.898
 
-# Floorplan: outline in um, derived from the netlist until it is fixed here
-set core_area {}
-set die_area {}
+# Floorplan: outline in um, fixed at RTL freeze at the sizes that 54% starting utilisation gave
+set core_area {2.160 2.160 142.614 178.740}
+set die_area {0.000 0.000 144.774 180.900}
 set core_utilisation 0.54
 set core_aspect 1.25
 set die_margin 2.16

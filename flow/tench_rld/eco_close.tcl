@@ -1,0 +1,145 @@
+# Closing ECO on the routed tench_rld: the last hold misses at FF, the clock select's control net and
+# one far clock leaf, then an incremental reroute. Reads 5_route.odb and writes 5_eco.odb.
+
+source flow/tench_rld/setup.tcl
+foreach file [lsort [glob flow/lib/*.tcl]] {
+  source $file
+}
+
+if {[info exists ::env(THREAD_COUNT)]} {
+  set thread_count $::env(THREAD_COUNT)
+}
+
+# The fast corner alone, since aclk's latency through its divider mixes the corners when both are loaded
+set corners {fast}
+stage_open $build_dir/5_route.odb
+set ::clock_tree_built 1
+stage_read_sdc
+set hold_cycles [expr {$shift_period_cycles - 1}]
+set_multicycle_path -setup $shift_period_cycles -from [get_ports scan_en]
+set_multicycle_path -hold $hold_cycles -from [get_ports scan_en]
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Parasitics of the routed wires, as the route stage extracted them. Extraction here would drop the
+# router's patches from the database, and the reroute then found 900,000 violations.
+read_spef -corner fast $build_dir/5_route.spef
+
+set handle [open $report_dir/eco.txt w]
+puts $handle [format "before: fast hold WNS %.1f ps, TNS %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]] \
+  [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene fast] min]]]
+
+# Cells and places before the edits
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Clock select control
+# The select inverter was placed at the scan_mode pin on the south edge and drives the clock select
+# 175 um away at the north edge (455 ps of slew at SS). scan_mode is constant in every mode, so no
+# repair looked at the net. The inverter moves beside the select, where the port net already runs.
+set select [$block findInst u_clock_reset.u_aclk_mux.u_mux]
+set inverter [$block findInst u_clock_reset.u_aclk_mux.u_select_inv]
+lassign [$select getLocation] x y
+$inverter setLocation [expr {$x - 2 * [[$inverter getMaster] getWidth]}] $y
+$inverter setPlacementStatus PLACED
+puts $handle "moved [$inverter getName] to [expr {($x - 2 * [[$inverter getMaster] getWidth]) / double($dbu)}] [expr {$y / double($dbu)}] um"
+
+# Far clock leaf
+# Every leaf buffer whose sinks lie more than 30 um from it moves to their centre, so that the long
+# wire is on the lightly loaded net above it. One leaf gave 71 ps of clock slew at TT (limit 60).
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set xs {}
+  set ys {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    } elseif {[$term isInputSignal]} {
+      lassign [[$term getInst] getLocation] sx sy
+      lappend xs $sx
+      lappend ys $sy
+    }
+  }
+  if {$driver eq "" || [llength $xs] < 2 || ![string match clkbuf_* [$driver getName]]} continue
+  set cx [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set cy [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  lassign [$driver getLocation] dx dy
+  if {hypot($cx - $dx, $cy - $dy) > 30 * $dbu} {
+    $driver setLocation $cx $cy
+    $driver setPlacementStatus PLACED
+    puts $handle [format "moved %s by %.1f um to the centre of its %d sinks" [$driver getName] \
+      [expr {hypot($cx - $dx, $cy - $dy) / $dbu}] [llength $xs]]
+  }
+}
+
+# Hold at FF, with a margin for the reroute
+set hold_margin_ps 5
+repair_timing -hold -hold_margin $hold_margin_ps
+
+# Legalisation with the unchanged cells locked, so that only new and moved ones move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Wires of every net on a new, moved or resized cell are rerouted
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]
+      || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    incr changed
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+puts $handle "cells new, moved or resized: $changed; nets rerouted: [dict size $touched]"
+
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+
+# Fillers of every flavour, as in routing
+set fill_cells {}
+foreach flavour $vt_flavours {
+  set tag [string map {VT {}} $flavour]
+  lappend fill_cells FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag
+}
+filler_placement $fill_cells
+check_placement
+global_connect
+stage_save 5_eco
+
+set violations 0
+if {[file exists $report_dir/eco_drc.rpt]} {
+  set drc [open $report_dir/eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $drc]]
+  close $drc
+}
+puts $handle "router violations after the ECO: $violations"
+close $handle
