@@ -20,6 +20,9 @@ Run  Stage reached         Netlist        WNS (ps)  TNS (ps)     Hold    Overflo
 10   clock tree            die at 1.25    +1.0      0            -123.3  --        --      --          --
 11   global route          die at 1.25    +0.2      0            +12.9   0         --      --          70,876
 12   detailed route, pass  die at 1.25    --        --           --      --        8,239   --          70,876
+13   detailed route        die at 1.25    +35.8     0            -2.6    0         0       --          70,876
+14   detailed route        scan_en tree   +40.0     0            +0.2    0         0       --          --
+15   closing ECO           run 14         --        --           -0.3    --        0       --          --
 ===  ====================  =============  ========  ===========  ======  ========  ======  ==========  =======
 
 Area is the design area with the macros (4,575 um2); cells include 3,081 taps and the seven
@@ -107,3 +110,48 @@ next session must read first, with the congestion map of the global route, befor
 
 Not checked in these runs: hold at FF, the clock tree, routing, IR drop (the flow's own PSM run
 returned no power), and the repeatability of the detailed placement step.
+
+Runs 12 to 14: detailed routing and the first whole sign-off
+------------------------------------------------------------
+
+Run 12's detailed route converged but stopped in fill on DPL-0050, because the placer needs
+fillers of every implant flavour; route.tcl now lists them and saves the database before fill.
+Run 13 routed run 11's database to zero violations in 75 minutes (11,509 after the first pass,
+1,005 after the second, 0 after the fifth), with SS setup +35.8 ps in the flow's own timing.
+
+Sign-off timing of run 13 then showed what the flow had missed. scan_en reached 7,186 SE pins
+straight from its port, with a slew of 198 ns, because every flow step holds it constant and so
+neither buffer_ports nor repair_design touched it. Run 14 redid the hold and shift steps of the
+tree: the shift step, where scan_en is live, now inserts a port buffer and repair_design builds its
+tree (111 buffers). A hold margin of 25 ps was tried there first and took 8,530 hold buffers
+against 3,888 at 10 ps, so the margin stayed at 10 ps and the last misses were left to an ECO.
+Run 14 routed to zero violations (global route 7 minutes, no overflow; detailed route 75 minutes)::
+
+    Router violations: 0
+    slow  setup WNS     40.0 ps  TNS        0.0 ps  hold WNS      0.2 ps  TNS        0.0 ps
+
+The whole sign-off run of run 14 (runs/signoff.rst) passed everything but three timing items:
+hold at FF (8.8 ps at most, on scan_in, hist_in_data and one SRAM address), the slew of the clock
+select's control net (455 ps against 320, a constant net that no repair looks at), and clock slew
+at TT on one leaf whose buffer sat 60 um from its 13 sinks (70.8 ps against 60).
+
+Run 15: closing ECO
+-------------------
+
+flow/tench_rld/eco_close.tcl repaired hold at FF with a 5 ps margin (24 buffers), moved the select
+inverter beside the clock select and eight clock buffers that sat more than 30 um from their sinks
+to the sinks' centre, and rerouted the 60 touched nets to zero violations in about 40 minutes. The
+first attempt extracted parasitics in the session, which dropped the router's patches, and the
+reroute found 900,000 violations; the ECO now reads the route stage's SPEF. Sign-off's timing group
+on the ECO's database (no whole run yet) gives::
+
+    hold/func/FF: -0.000283 ns, u_rl.estimate_line[168]$_DFF_P_/QN to u_coates.u_lane0.u_ratio.low_q[16]$_DFF_P_/SI
+    slew/func/SS: u_clock_reset.u_aclk_mux.u_select_inv/A 0.4043 ns (at most 0.32)
+
+The move only shifted the long wire onto the scan_mode port net, which the outside driver now
+drives over 175 um. That net needs a repeater halfway, and the hold repair needs a margin that
+allows for the port budgets' reference register, which moves when the SDC is read after the
+parasitics. Both are the next ECO round.
+
+Not run on the ECO's database: the layout and deck groups, the faults and the project's checks.
+
