@@ -38,7 +38,7 @@ reason = "the flow swaps every flop for its scan twin after floorplan and stitch
 # tree can start from it and stay within its insertion limit. Its D input is the aclk_phase port, which
 # the chip retimes beside each instance.
 [[timing.offset]]
-name = ["u_clock_reset.aclk_divided"]
+name = ["u_clock_reset.aclk_divided$_DFF_P_"]
 reason = "the aclk divider flop is clocked at the clk root to start the aclk tree; the chip retimes aclk_phase beside each instance (integration notes, Clocks)"
 
 # Ports that the interface fixes
