@@ -148,7 +148,9 @@ on the ECO's database (no whole run yet) gives::
     hold/func/FF: -0.000283 ns, u_rl.estimate_line[168]$_DFF_P_/QN to u_coates.u_lane0.u_ratio.low_q[16]$_DFF_P_/SI
     slew/func/SS: u_clock_reset.u_aclk_mux.u_select_inv/A 0.4043 ns (at most 0.32)
 
-The move only shifted the long wire onto the scan_mode port net, which the outside driver now
+The clocks group passes on it (the moved leaves bring the TT clock slew under 60 ps, with port skew
+and the tree's skew within their limits), and setup keeps +35.6 ps. The move of the inverter only
+shifted the long wire onto the scan_mode port net, which the outside driver now
 drives over 175 um. That net needs a repeater halfway, and the hold repair needs a margin that
 allows for the port budgets' reference register, which moves when the SDC is read after the
 parasitics. Both are the next ECO round.
