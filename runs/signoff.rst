@@ -50,9 +50,11 @@ faults       see below
 Faults. Each planted fault turned its check from pass to fail: coates_gate_reset (row_sim),
 late_chain_setup (check_abutment), late_view_output (check_liberty), moved_chain_pin
 (check_floorplan), slvt_swap (check_vt_mix) and unreset_result_valid (four_state_sim). The clean
-copies of check_clock_tree, check_liberty, check_abutment, check_vt_mix, check_floorplan, row_sim
-and four_state_sim passed. slow_clock_leaf and open_rl_gate (check_power_ratio, about 17 minutes a
-run) were still running when this record was written.
+copies of check_clock_tree, check_liberty, check_abutment, check_vt_mix, check_floorplan, row_sim,
+four_state_sim and check_power_ratio (13.5%: idle 1.968 mW against 14.580 mW) passed, and
+slow_clock_leaf failed check_clock_tree as planned. open_rl_gate (check_power_ratio on the planted
+copy, about 17 minutes) was still running when this record was committed, so the faults verdict and
+runs/signoff.csv, which the run writes at its end, are not in this commit.
 
 The closing ECO's database (run 15) has had only the timing group, whose results are in the run
 records.
