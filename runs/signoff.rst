@@ -44,7 +44,7 @@ clocks       open: the [[timing.offset]] entry for the aclk divider named its ou
              against 60
 electrical   open: 455 ps of slew on the clock select's control net (limit 320)
 goals        check passed (4,311, 5,104 and 25 cycles); stale pending row only
-faults       see below
+faults       pass: every planted fault failed its check (below)
 ===========  ===================================================================================
 
 Faults. Each planted fault turned its check from pass to fail: coates_gate_reset (row_sim),
@@ -52,9 +52,10 @@ late_chain_setup (check_abutment), late_view_output (check_liberty), moved_chain
 (check_floorplan), slvt_swap (check_vt_mix) and unreset_result_valid (four_state_sim). The clean
 copies of check_clock_tree, check_liberty, check_abutment, check_vt_mix, check_floorplan, row_sim,
 four_state_sim and check_power_ratio (13.5%: idle 1.968 mW against 14.580 mW) passed, and
-slow_clock_leaf failed check_clock_tree as planned. open_rl_gate (check_power_ratio on the planted
-copy, about 17 minutes) was still running when this record was committed, so the faults verdict and
-runs/signoff.csv, which the run writes at its end, are not in this commit.
+slow_clock_leaf failed check_clock_tree as planned, and open_rl_gate failed check_power_ratio
+as planned. The run ended with SIGNOFF FAIL: the three open timing items above, and for the rest
+only the stale pending rows. Its figures are in runs/signoff.csv (setup slack 42.1 ps, hold slack
+-8.8 ps, 26,190 um2 die, 292,440 um of wire, 29.95 mW at SS on the workload).
 
 The closing ECO's database (run 15) has had only the timing group, whose results are in the run
 records.
