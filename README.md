@@ -41,7 +41,7 @@ frozen RTL. Flat timing across a hierarchy does not apply, since the block is on
 | Clock pin slew at TT | 60 ps | 70.8 ps on 13 pins of one leaf; within the limit after the ECO | sign-off clocks, runs 14 and 15 |
 | SLVT share | at most 32% | 0.14% | check_vt_mix, run 14 |
 | Idle over full-load cell power | at most 15% | 13.5% (1.968 of 14.580 mW) | check_power_ratio, run 14 (sign-off's clean copy) |
-| Static IR drop per rail | 3% | passes (figures in runs/signoff.csv) | sign-off ir, run 14 |
+| Static IR drop per rail | 3% | passes on both rails (static, fed over the 13 M7 pin shapes of each) | sign-off ir, run 14 |
 | Liberty models SS, TT, FF | within 10 ps | 476 arcs a corner, all within 1 ps on setup, hold and output delay | check_liberty, run 14 |
 | Four-state outputs after reset | none unknown | none in 400 cycles | four_state_sim |
 | Planned size | about 50,000 cells | 65,590 placed cells besides taps; plan corrected to 66,000 | run 9 |
