@@ -90,14 +90,15 @@ clean:
 # the hand-off views (one corner a session) and the scan shift simulation
 CLOCK_INPUTS := $(SDC_FILE) constraints/shift.sdc $(LIB_TCL) $(SETUP) $(FLOW_DIR)/clock.tcl
 ROUTE_INPUTS := $(SDC_FILE) $(LIB_TCL) $(SETUP) $(FLOW_DIR)/route.tcl
-ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef $(SDC_FILE) $(LIB_TCL) $(SETUP) $(FLOW_DIR)/eco_close.tcl
-FINAL_INPUTS := $(BUILD_DIR)/5_eco.odb $(LIB_TCL) $(SETUP) $(FLOW_DIR)/final.tcl scripts/render_routed.py
+ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef $(SDC_FILE) $(LIB_TCL) $(SETUP) $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/eco_close.tcl
+ECO_SECOND_INPUTS := $(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/5_eco.spef $(SDC_FILE) $(LIB_TCL) $(SETUP) $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/eco_second.tcl
+FINAL_INPUTS := $(BUILD_DIR)/5_eco2.odb $(LIB_TCL) $(SETUP) $(FLOW_DIR)/final.tcl scripts/render_routed.py
 VIEWS_INPUTS := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.v $(SDC_FILE) $(LIB_TCL) $(SETUP) $(FLOW_DIR)/views.tcl
 SHIFT_SIM_INPUTS := $(BUILD_DIR)/6_final.v $(BUILD_DIR)/reports/scan_chains.txt scripts/shift_sim.sh \
   tb/tench_rld_shift_tb.sv tb/asap7_cells.sv models/fakeram_256x64.sv models/fakeram7_128x64.sv
 ICARUS_VERSION := iverilog -V 2>&1 | head -n 1
 
-.PHONY: cts_trunk cts_gated cts_hold cts global_route route eco eco_leakage final views views_SS views_TT views_FF shift_sim
+.PHONY: cts_trunk cts_gated cts_hold cts global_route route eco eco_spef eco_second eco_leakage final views views_SS views_TT views_FF shift_sim
 
 cts_trunk: place
 	$(call stage,cts_trunk,$(BUILD_DIR)/4_1_cts_trunk.odb,$(BUILD_DIR)/3_place.odb $(CLOCK_INPUTS),$(OPENROAD_VERSION),CLOCK_STEP=trunk $(OPENROAD) $(FLOW_DIR)/clock.tcl)
@@ -121,13 +122,21 @@ route: global_route
 eco: route
 	$(call stage,eco,$(BUILD_DIR)/5_eco.odb,$(ECO_INPUTS),$(OPENROAD_VERSION),$(OPENROAD) $(FLOW_DIR)/eco_close.tcl)
 
+# The second ECO round: the closing ECO's wires extracted in a session of their own, then the scan_mode
+# port buffer and repeater, hold at FF on those parasitics, and a second reroute
+eco_spef: eco
+	$(call stage,eco_spef,$(BUILD_DIR)/5_eco.spef,$(BUILD_DIR)/5_eco.odb $(LIB_TCL) $(SETUP) $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/eco_second.tcl,$(OPENROAD_VERSION),ECO_STEP=extract $(OPENROAD) $(FLOW_DIR)/eco_second.tcl)
+
+eco_second: eco_spef
+	$(call stage,eco_second,$(BUILD_DIR)/5_eco2.odb,$(ECO_SECOND_INPUTS),$(OPENROAD_VERSION),ECO_STEP=repair $(OPENROAD) $(FLOW_DIR)/eco_second.tcl)
+
 # Leakage recovery by Vt swap on the ECO's database. It is not part of the chain to final: it has run
 # only on a global-routed stand-in, and idle power meets its limit without it.
 eco_leakage: eco
 	$(call stage,eco_leakage,$(BUILD_DIR)/5_eco_leakage.odb,$(BUILD_DIR)/5_eco.odb $(SDC_FILE) $(LIB_TCL) $(SETUP) $(FLOW_DIR)/eco_leakage.tcl,$(OPENROAD_VERSION),ECO_STEP=leakage $(OPENROAD) $(FLOW_DIR)/eco_leakage.tcl)
 
-final: eco
-	$(call stage,final,$(BUILD_DIR)/6_final.gds,$(FINAL_INPUTS),$(OPENROAD_VERSION),FINAL_SOURCE=$(BUILD_DIR)/5_eco.odb $(OPENROAD) $(FLOW_DIR)/final.tcl)
+final: eco_second
+	$(call stage,final,$(BUILD_DIR)/6_final.gds,$(FINAL_INPUTS),$(OPENROAD_VERSION),FINAL_SOURCE=$(BUILD_DIR)/5_eco2.odb $(OPENROAD) $(FLOW_DIR)/final.tcl)
 
 views: views_SS views_TT views_FF
 

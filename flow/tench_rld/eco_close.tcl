@@ -5,6 +5,7 @@ source flow/tench_rld/setup.tcl
 foreach file [lsort [glob flow/lib/*.tcl]] {
   source $file
 }
+source flow/tench_rld/eco_lib.tcl
 
 if {[info exists ::env(THREAD_COUNT)]} {
   set thread_count $::env(THREAD_COUNT)
@@ -31,10 +32,7 @@ puts $handle [format "before: fast hold WNS %.1f ps, TNS %.1f ps" \
   [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene fast] min]]]
 
 # Cells and places before the edits
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+set before [eco_snapshot]
 
 remove_fillers
 global_route -start_incremental
@@ -83,63 +81,7 @@ foreach net [$block getNets] {
 set hold_margin_ps 5
 repair_timing -hold -hold_margin $hold_margin_ps
 
-# Legalisation with the unchanged cells locked, so that only new and moved ones move
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Wires of every net on a new, moved or resized cell are rerouted
-set touched {}
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]
-      || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    incr changed
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-}
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
-puts $handle "cells new, moved or resized: $changed; nets rerouted: [dict size $touched]"
-
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-
-# Fillers of every flavour, as in routing
-set fill_cells {}
-foreach flavour $vt_flavours {
-  set tag [string map {VT {}} $flavour]
-  lappend fill_cells FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag
-}
-filler_placement $fill_cells
-check_placement
-global_connect
-stage_save 5_eco
-
-set violations 0
-if {[file exists $report_dir/eco_drc.rpt]} {
-  set drc [open $report_dir/eco_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $drc]]
-  close $drc
-}
-puts $handle "router violations after the ECO: $violations"
+eco_legalise $before
+eco_reroute $before eco $handle
+eco_fill_and_save eco 5_eco $handle
 close $handle

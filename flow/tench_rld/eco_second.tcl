@@ -1,0 +1,112 @@
+# Second ECO round on tench_rld, on the closing ECO's database (5_eco.odb), in two sessions:
+#   ECO_STEP=extract  extracts 5_eco.odb's wires and writes 5_eco.spef (alone, since extraction drops
+#                     the router's patches from the session's database)
+#   ECO_STEP=repair   buffers the scan_mode port net, repairs the last hold misses at FF, reroutes the
+#                     touched nets and writes 5_eco2.odb
+# Its causes, from the timing group of the sign-off command on the closing ECO's database:
+# - scan_mode drives the clock select's inverter and select 177 um from its pin with the chip's
+#   driver alone, 404 ps of slew at SS (limit 320). scan_mode is constant in every mode, so neither
+#   buffer_ports nor repair_design looks at it.
+# - one scan path at FF missed hold by 0.3 ps. The closing ECO judged hold on the parasitics from
+#   before its reroute, and read the constraints before them, so its port budgets used other register
+#   arrivals than sign-off's. This round reads the parasitics first and keeps a wider margin.
+
+source flow/tench_rld/setup.tcl
+foreach file [lsort [glob flow/lib/*.tcl]] {
+  source $file
+}
+source flow/tench_rld/eco_lib.tcl
+
+if {[info exists ::env(THREAD_COUNT)]} {
+  set thread_count $::env(THREAD_COUNT)
+}
+
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
+
+if {$step eq "extract"} {
+  set corners {slow}
+  stage_open $build_dir/5_eco.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/5_eco.spef
+  exit
+}
+if {$step ne "repair"} {
+  error "eco_second: ECO_STEP must be extract or repair, not $step"
+}
+
+# The fast corner alone, since aclk's latency through its divider mixes the corners when both are loaded
+set corners {fast}
+stage_open $build_dir/5_eco.odb
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Parasitics before constraints, so that the port budgets' mean register arrivals are those of the
+# routed tree, as in sign-off
+read_spef -corner fast $build_dir/5_eco.spef
+set ::clock_tree_built 1
+stage_read_sdc
+set hold_cycles [expr {$shift_period_cycles - 1}]
+set_multicycle_path -setup $shift_period_cycles -from [get_ports scan_en]
+set_multicycle_path -hold $hold_cycles -from [get_ports scan_en]
+
+set scene [sta::find_scene fast]
+set handle [open $report_dir/eco_second.txt w]
+puts $handle [format "before: fast hold WNS %.1f ps, TNS %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+  [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+
+# Cells and places before the edits
+set before [eco_snapshot]
+
+remove_fillers
+global_route -start_incremental
+
+# scan_mode: a buffer beside its pin, and a repeater halfway to the clock select
+set port_box [[$block findBTerm scan_mode] getBBox]
+set select [$block findInst u_clock_reset.u_aclk_mux.u_mux]
+lassign [$select getLocation] select_x select_y
+set port_x [expr {[$port_box xCenter] / double($dbu)}]
+set port_y [expr {[$port_box yCenter] / double($dbu)}]
+set select_x [expr {$select_x / double($dbu)}]
+set select_y [expr {$select_y / double($dbu)}]
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  error "eco_second: [$net getName] has no driving cell"
+}
+# insert_buffer appends a number to the names that it is given, and keeps the loads on the old net or
+# on a new one, depending on the driver; so the new cells are found back from the clock select
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_mode -buffer_name scan_mode_port_buffer \
+  -location [list $port_x [expr {max($port_y, 3.0)}]]
+set select_net [[$select findITerm B2] getNet]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$select_net getName] -buffer_name scan_mode_repeater \
+  -location [list [expr {($port_x + $select_x) / 2}] [expr {($port_y + $select_y) / 2}]]
+set repeater [net_driver [[$select findITerm B2] getNet]]
+set port_buffer [net_driver [[$repeater findITerm A] getNet]]
+if {[[[$port_buffer findITerm A] getNet] getName] ne "scan_mode"
+    || ![string match scan_mode_repeater* [$repeater getName]]
+    || ![string match scan_mode_port_buffer* [$port_buffer getName]]} {
+  error "eco_second: scan_mode does not reach the clock select through its port buffer and repeater"
+}
+foreach inst [list $port_buffer $repeater] {
+  puts $handle [format "inserted %s (%s) at %.2f %.2f um, driving %s" [$inst getName] \
+    [[$inst getMaster] getName] {*}[lmap v [$inst getLocation] {expr {$v / double($dbu)}}] \
+    [[[$inst findITerm Y] getNet] getName]]
+}
+
+# Hold at FF. The margin covers the difference between this session's parasitics for the new and
+# rerouted wires and sign-off's extraction; the closing ECO's 5 ps left a 0.3 ps miss.
+set hold_margin_ps 8
+repair_timing -hold -hold_margin $hold_margin_ps
+puts $handle [format "after repair, before reroute: fast hold WNS %.1f ps, TNS %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+  [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+
+eco_legalise $before
+eco_reroute $before eco_second $handle
+eco_fill_and_save eco_second 5_eco2 $handle
+close $handle
