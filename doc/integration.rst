@@ -44,6 +44,17 @@ cannot say that only every other clk edge carries an AXI transfer, so the chip t
 with a multicycle of two clk cycles for setup and one for hold, as it does inside its own
 controller.
 
+The models' earliest clock-to-output times are later than the routed block's own: on run 16 by up
+to 21.0 ps at SS (scan_out[4]), 14.3 ps at TT and 10.6 ps at FF (s_axi_wready), where the setup,
+hold and latest output arcs agree within 1 ps. A hold check at the chip's level on the block's
+outputs therefore reads up to that much too optimistic. Each output of a model has one timing group
+with one clock-to-output table per edge, which serves both the earliest and the latest arrival, and
+write_timing_model fills it from the latest path (the AXI arcs that the views session adds are
+likewise the latest arrival); the earliest path to some outputs is faster. The project's Liberty
+check prints this difference but does not judge it. Until the views carry separate early arcs, the
+chip should time hold on the block's outputs with 11 ps of extra margin at FF. The chain hops between abutting
+copies keep 82 ps of hold slack at FF (run 16), well above it.
+
 Reset
 -----
 

@@ -6,15 +6,15 @@ tench_rld,bench_idle_start_ns,58490
 tench_rld,bench_latency_cycles,5104
 tench_rld,bench_pass_cycles,25
 tench_rld,bench_point_cycles,4311
-tench_rld,cell_area_um2,9375.25
+tench_rld,cell_area_um2,9383.32
 tench_rld,core_area_um2,24801.4
 tench_rld,die_area_um2,26189.6
 tench_rld,excepted_endpoints,0
 tench_rld,exceptions,3
-tench_rld,hold_slack_ns,-0.008818
+tench_rld,hold_slack_ns,0.004331
 tench_rld,period_ns,1
-tench_rld,power_mw,29.9537
-tench_rld,setup_slack_ns,0.042054
+tench_rld,power_mw,29.9436
+tench_rld,setup_slack_ns,0.035395
 tench_rld,synth_cells,66580
 tench_rld,timed_endpoints,37067
-tench_rld,wire_length_um,292442
+tench_rld,wire_length_um,292340
