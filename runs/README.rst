@@ -23,10 +23,14 @@ Run  Stage reached         Netlist        WNS (ps)  TNS (ps)     Hold    Overflo
 13   detailed route        die at 1.25    +35.8     0            -2.6    0         0       --          70,876
 14   detailed route        scan_en tree   +40.0     0            +0.2    0         0       --          --
 15   closing ECO           run 14         --        --           -0.3    --        0       --          --
+16   second ECO            run 15         +35.4     0            +4.3    --        0       9,383       71,113
+17   clean rebuild (make)  frozen RTL     --        --           --      0         0       --          --
 ===  ====================  =============  ========  ===========  ======  ========  ======  ==========  =======
 
 Area is the design area with the macros (4,575 um2); cells include 3,081 taps and the seven
-macros from run 4 on. The placed runs sit at 54% utilisation.
+macros from run 4 on. The placed runs sit at 54% utilisation. Run 16's figures are sign-off's
+(cell area without the macros; placed cells with taps and macros, without fill), and its slack is
+the worst over both modes and every corner.
 
 Run 4: scan_en timed at 1 GHz
 -----------------------------
@@ -157,3 +161,49 @@ parasitics. Both are the next ECO round.
 
 Not run on the ECO's database: the layout and deck groups, the faults and the project's checks.
 
+
+Run 16: second ECO round and the whole sign-off
+-----------------------------------------------
+
+flow/tench_rld/eco_second.tcl runs on run 15's database in two sessions. The first extracts the
+closing ECO's wires and writes 5_eco.spef. The second reads those parasitics before the
+constraints, so that the port budgets' mean register arrivals are the routed tree's as in
+sign-off, and it read the same hold miss at FF that sign-off had read (-0.3 ps). It put a BUFx4
+beside the scan_mode pin and a second one halfway to the clock select, repaired hold at FF with
+an 8 ps margin (84 buffers), and rerouted the 169 touched nets to zero violations
+(runs/excerpts/eco_second.txt)::
+
+    before: fast hold WNS -0.3 ps, TNS -0.3 ps
+    after repair, before reroute: fast hold WNS 8.0 ps, TNS 0.0 ps
+    cells new, moved or resized: 86; nets rerouted: 169
+    router violations after the ECO: 0
+
+The whole sign-off run on its final database (``signoff run signoff/tench_rld.toml -j 4
+--record``, both modes, every group) passed every check. It printed SIGNOFF FAIL only because the
+three pending rows of runs 14 and 15 had nothing left under them (slack, clocks, electrical:
+"nothing fails under the pending row"); the rows were removed, and a second whole run on the same
+database printed SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt, levels,
+record). The figures of both runs, now in runs/signoff.csv::
+
+    setup  +35.4 ps  func SS, err_overrun to u_axi.dropped[31]  (runs/excerpts/signoff_setup_path.txt)
+    hold    +4.3 ps  shift FF, cfg_threshold[10] to u_axi.points_in[2]/SI  (signoff_hold_path.txt)
+    hold    +5.6 ps  func FF, hist_in_data[54] to u_fill1.macro_wdata[54]
+    clock slew at TT 54.9 ps (limit 60); port skew clk 14.5 ps at SS (limit 50)
+    worst data slew 269 ps at SS (limit 320); the scan_mode net no longer appears
+    IR drop 0.54% (VDD), 0.34% (VSS); power 29.94 mW at SS on the workload
+    DRC: 0 in the judged rules on 57 of 285 windows; LVS: 0 opens, 0 shorts
+
+Setup is 6.7 ps below run 14's +42.1 ps, and was +35.6 ps already after run 15. The worst path
+is launched below clkbuf_1_1_0_clk_regs, one of the clock buffers that run 15 moved (by 50 um),
+and its launch clock arrives 54 ps after its capture clock (runs/excerpts/signoff_setup_path.txt);
+run 14's worst path was not kept, so the two are not compared path for path. The project's checks on this database are in runs/signoff.rst.
+
+Run 17: clean rebuild
+---------------------
+
+``make handoff shift_sim`` in a fresh clone of commit 356ea8c, into an empty build folder, at
+8 threads. Synthesis, floorplan, global placement, placement, the four clock-tree steps, global
+routing and detailed routing each wrote a database byte for byte equal to the one that runs 9 to
+14 had built stage by stage (compared with cmp), and detailed routing went through the same
+violation counts (10,491, 1,011, 380, 6, 0). The SPEF differs only in its header's date. The
+rest of the chain is recorded below as far as it ran.

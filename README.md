@@ -6,43 +6,49 @@ a 64-bit chain, corrects it for pile-up (Coates), runs eight Richardson-Lucy ite
 pulse kernel, and sends the four strongest echoes east on a 32-bit result chain. A 500 MHz
 AXI4-Lite slave loads the kernel table. The chip abuts eight copies west to east.
 
-![Routed layout, run 14](runs/route.png)
+![Routed layout, run 16](runs/route.png)
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen and the outline fixed (plan, "Floorplan"). The
-full-size block is routed to GDS with no router violation, and a whole `signoff run` of it (run 14,
-both modes, every group) passed every check but three timing items, which signoff/pending lists:
-hold at FF (8.8 ps at most), the slew of the clock select's control net, and the clock slew at TT
-of one leaf. The closing ECO (run 15, flow/tench_rld/eco_close.tcl) fixed the clock slew and brought
-hold to one endpoint at -0.3 ps, but moved the control net's slew onto the scan_mode port net; it
-has had sign-off's timing group only.
-The figures below come from commit 0b7b187's scripts on run 14's database (runs/README.rst,
-runs/signoff.rst), with the placed netlist of run 9, which sign-off's rtl check proves equal to the
-frozen RTL. Flat timing across a hierarchy does not apply, since the block is one level.
+The block is **signed off**: `signoff run signoff/tench_rld.toml` on run 16's final database, both
+modes, every group, printed SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt,
+levels, record), and the project's own checks on it all pass. One target is still open: the
+Liberty views' earliest clock-to-output times (see the table). `signoff run --release` has not
+been run.
+The RTL is frozen and the outline fixed (plan, "Floorplan"). The block is routed to GDS with no
+router violation. Run 16 is run 14's routed block after two scripted ECO rounds
+(flow/tench_rld/eco_close.tcl, flow/tench_rld/eco_second.tcl): hold at FF, the clock leaves that
+sat far from their sinks, and a port buffer and a repeater on scan_mode. Sign-off reads the block
+flat; flat timing across a hierarchy does not apply, since the block is one level.
+
+The figures below come from run 16's database and the whole sign-off runs on it (runs/README.rst,
+runs/signoff.rst), with the scripts of commit 356ea8c. The synthesised netlist is run 9's, which a
+rebuild from a clean checkout reproduced byte for byte (run 17) and which sign-off's rtl
+check proves equal to the frozen RTL.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, OCV 5%, 30 ps uncertainty | 1.0 GHz | setup WNS +42.1 ps, every mode and corner | sign-off, run 14 |
-| Hold, every mode and corner | met | FF -8.8 ps (8 endpoints); after the ECO -0.3 ps (1) | sign-off, runs 14 and 15; open |
-| AXI4-Lite clock, divided from clk | 500 MHz | met in the same run | sign-off, run 14 |
+| Core clock at SS, OCV 5%, 30 ps uncertainty | 1.0 GHz | setup WNS +35.4 ps, every mode and corner | sign-off, run 16 |
+| Hold, every mode and corner | met | +4.3 ps (shift, FF); +5.6 ps (func, FF) | sign-off, run 16 |
+| AXI4-Lite clock, divided from clk | 500 MHz | met in the same run | sign-off, run 16 |
 | Point throughput | at most 5,000 cycles | 4,311 cycles | sign-off goals, bench |
 | Point latency at the rated rate | at most 6,000 cycles | 5,104 cycles | sign-off goals, bench |
 | Estimate pass | at most 28 cycles | 25 cycles | sign-off goals, bench |
-| Outline | 1.25 tall over wide | 1.2495 (144.774 x 180.900 um, 26,190 um2) | check_floorplan, run 14 |
-| Starting utilisation | 54% | 54.02% | check_floorplan, run 14 |
-| Signal layers | M1 to M7 | M2 to M7 used | sign-off routing, run 14 |
-| Routing and DRC | clean | 0 router violations; sign-off routing, DRC and LVS pass | sign-off, run 14 |
-| East pins at their west partners' offsets | exact | 99 of 99 pairs | check_floorplan, run 14 |
-| Chain hops between abutting copies | met | setup +239 ps (SS), hold +70 ps (FF) | check_abutment, run 14 views |
-| Scan | full scan, eight chains | 7,100 SDFH flops, chains of 887 and 888; shift simulation of 7,116 bits passes | check_floorplan, shift_sim, run 14 |
-| Clock insertion delay (clk, aclk) | 350 ps, 420 ps | 299.4 ps, 327.6 ps at SS | check_clock_tree, run 14 |
-| Clock skew (clk, aclk) | 80 ps | 57.7 ps, 13.5 ps at SS | check_clock_tree, run 14 |
-| Clock pin slew at TT | 60 ps | 70.8 ps on 13 pins of one leaf; within the limit after the ECO | sign-off clocks, runs 14 and 15 |
-| SLVT share | at most 32% | 0.14% | check_vt_mix, run 14 |
-| Idle over full-load cell power | at most 15% | 13.5% (1.968 of 14.580 mW) | check_power_ratio, run 14 (sign-off's clean copy) |
-| Static IR drop per rail | 3% | passes on both rails (static, fed over the 13 M7 pin shapes of each) | sign-off ir, run 14 |
-| Liberty models SS, TT, FF | within 10 ps | 476 arcs a corner, all within 1 ps on setup, hold and output delay | check_liberty, run 14 |
+| Outline | 1.25 tall over wide | 1.2495 (144.774 x 180.900 um, 26,190 um2) | check_floorplan, run 16 |
+| Starting utilisation | 54% | 54.02% | check_floorplan, run 16 |
+| Signal layers | M1 to M7 | M2 to M7 used | sign-off routing, run 16 |
+| Routing and DRC | clean | 0 router violations; sign-off routing, DRC and LVS pass | sign-off, run 16 |
+| East pins at their west partners' offsets | exact | 99 of 99 pairs | check_floorplan, run 16 |
+| Chain hops between abutting copies | met | setup +229.2 ps (SS), hold +82.0 ps (FF) | check_abutment, run 16 views |
+| Scan | full scan, eight chains | 7,100 SDFH flops, chains of 887 and 888; shift simulation of 7,116 bits passes | check_floorplan, shift_sim, run 16 |
+| Clock insertion delay (clk, aclk) | 350 ps, 420 ps | 297.9 ps, 326.0 ps at SS | check_clock_tree, run 16 |
+| Clock skew (clk, aclk) | 80 ps | 53.8 ps, 12.8 ps at SS | check_clock_tree, run 16 |
+| Clock pin slew at TT | 60 ps | 54.9 ps | sign-off clocks, run 16 |
+| Data slew at every corner | 320 ps | 269 ps at SS | sign-off electrical, run 16 |
+| SLVT share | at most 32% | 0.14% | check_vt_mix, run 16 |
+| Idle over full-load cell power | at most 15% | 13.5% (1.968 of 14.580 mW) | check_power_ratio, run 16 |
+| Static IR drop per rail | 3% | 0.54% (VDD), 0.34% (VSS), fed over the 13 M7 pin shapes of each | sign-off ir, run 16 |
+| Liberty models SS, TT, FF | within 10 ps | 476 arcs a corner: setup, hold and latest output within 1 ps; earliest output up to 21.0 ps later in the view (SS; 10.6 ps at FF), since a model's one table per output edge holds the latest path; not judged by the check: **open** | check_liberty, run 16 |
 | Four-state outputs after reset | none unknown | none in 400 cycles | four_state_sim |
 | Planned size | about 50,000 cells | 65,590 placed cells besides taps; plan corrected to 66,000 | run 9 |
 
@@ -53,9 +59,10 @@ against it holds); survivor 30 only keeps the RL clock running in idle, which no
 the row bench catches it but sign-off's bench does not. The leakage step (eco_leakage.tcl) is
 written but has run only on a global-routed stand-in, so it is not in the chain to final.
 
-`make signoff` (a rebuild from a clean checkout to GDS, the command and the project's checks) has
-not been run to the end: run 14 was built stage by stage with the committed scripts from run 9's
-placement, and the closing ECO's database has not had a whole sign-off run.
+`make signoff` has not run as one command from a clean checkout. A fresh clone of commit 356ea8c
+ran `make handoff shift_sim` into an empty build folder (run 17), and its databases were compared
+byte for byte with those that the signed-off run read (runs/README.rst); the sign-off command and
+the project's checks ran on the main build.
 
 ## Layout of the repository
 
@@ -88,5 +95,9 @@ instances, the flow through global placement, `signoff run --early` on the place
 the floorplan check.
 
 `make` builds every stage from the committed files into `build/tench_rld` (a stage reruns only
-when the content of its inputs changes); `make signoff` runs the whole sign-off and the
-project's own checks on the result.
+when the content of its inputs changes): synthesis, floorplan, placement, the clock tree in four
+steps, global and detailed routing, the two ECO rounds (eco, eco_spef, eco_second), the final
+database and GDS, the views (one corner a session) and the shift simulation. OpenROAD runs at 8
+threads, and at that count a rebuild repeats the databases byte for byte (run 17). `make signoff`
+runs the whole sign-off and the project's own checks on the result; a full rebuild takes about five
+hours on this machine's 15 cores, most of it in the three detailed routes.
