@@ -205,5 +205,14 @@ Run 17: clean rebuild
 8 threads. Synthesis, floorplan, global placement, placement, the four clock-tree steps, global
 routing and detailed routing each wrote a database byte for byte equal to the one that runs 9 to
 14 had built stage by stage (compared with cmp), and detailed routing went through the same
-violation counts (10,491, 1,011, 380, 6, 0). The SPEF differs only in its header's date. The
-rest of the chain is recorded below as far as it ran.
+violation counts (10,491, 1,011, 380, 6, 0). The closing ECO (eco_close.tcl, now with the steps it
+shares in eco_lib.tcl), the extraction of its database and the second round (eco_second.tcl in its
+committed form) then gave the same 5_eco.odb, 5_eco2.odb and reports, and final the same database,
+DEF and netlist. The GDS has the same records but for the dates in its library and structure
+headers; the SPEF and SDC files differ only in the date in their headers; the three Liberty views,
+the LEF and the view netlist are equal. The shift simulation passed (7,116 bits). Each stage's time
+in this run, with the sign-off run of run 16 sharing the machine for part of it: detailed route
+81 minutes, the closing ECO 66, the second round 62 (with its extraction), each view about 5.
+
+The sign-off command and the project's checks were not run in the clone: they ran on the main
+build, whose files the clone reproduced as above.

@@ -60,9 +60,10 @@ the row bench catches it but sign-off's bench does not. The leakage step (eco_le
 written but has run only on a global-routed stand-in, so it is not in the chain to final.
 
 `make signoff` has not run as one command from a clean checkout. A fresh clone of commit 356ea8c
-ran `make handoff shift_sim` into an empty build folder (run 17), and its databases were compared
-byte for byte with those that the signed-off run read (runs/README.rst); the sign-off command and
-the project's checks ran on the main build.
+ran `make handoff shift_sim` into an empty build folder (run 17): every database, the netlists, the
+DEF, the LEF and the three Liberty views came out byte for byte equal to those that the signed-off
+run read, and the GDS, SPEF and SDC equal but for the dates in their headers (runs/README.rst).
+The sign-off command and the project's checks ran on the main build.
 
 ## Layout of the repository
 
