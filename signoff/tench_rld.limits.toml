@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 placed cells; the ceiling allows twice that,
-# since synthesis settings alone move the count by half.
+# The first estimate was about 50,000 placed cells, corrected after trial
+# synthesis to about 66,000; the ceiling leaves room for synthesis settings.
 cells = 100000
 
 [limits]
@@ -94,3 +94,9 @@ max = 6000
 [[goal]]
 figure = "bench_max_pass_cycles"
 max = 28
+
+# Outline fixed at RTL freeze: a die of 144.774 x 180.900 um (1.25 tall over
+# wide, 54% starting utilisation)
+[[goal]]
+figure = "die_area_um2"
+max = 26190
