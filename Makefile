@@ -98,7 +98,7 @@ SHIFT_SIM_INPUTS := $(BUILD_DIR)/6_final.v $(BUILD_DIR)/reports/scan_chains.txt 
   tb/tench_rld_shift_tb.sv tb/asap7_cells.sv models/fakeram_256x64.sv models/fakeram7_128x64.sv
 ICARUS_VERSION := iverilog -V 2>&1 | head -n 1
 
-.PHONY: cts_trunk cts_gated cts_hold cts global_route route eco eco_spef eco_second eco_leakage final views views_SS views_TT views_FF shift_sim
+.PHONY: cts_trunk cts_gated cts_hold cts global_route route eco eco_spef eco_second final views views_SS views_TT views_FF shift_sim
 
 cts_trunk: place
 	$(call stage,cts_trunk,$(BUILD_DIR)/4_1_cts_trunk.odb,$(BUILD_DIR)/3_place.odb $(CLOCK_INPUTS),$(OPENROAD_VERSION),CLOCK_STEP=trunk $(OPENROAD) $(FLOW_DIR)/clock.tcl)
@@ -130,11 +130,6 @@ eco_spef: eco
 eco_second: eco_spef
 	$(call stage,eco_second,$(BUILD_DIR)/5_eco2.odb,$(ECO_SECOND_INPUTS),$(OPENROAD_VERSION),ECO_STEP=repair $(OPENROAD) $(FLOW_DIR)/eco_second.tcl)
 
-# Leakage recovery by Vt swap on the ECO's database. It is not part of the chain to final: it has run
-# only on a global-routed stand-in, and idle power meets its limit without it.
-eco_leakage: eco
-	$(call stage,eco_leakage,$(BUILD_DIR)/5_eco_leakage.odb,$(BUILD_DIR)/5_eco.odb $(SDC_FILE) $(LIB_TCL) $(SETUP) $(FLOW_DIR)/eco_leakage.tcl,$(OPENROAD_VERSION),ECO_STEP=leakage $(OPENROAD) $(FLOW_DIR)/eco_leakage.tcl)
-
 final: eco_second
 	$(call stage,final,$(BUILD_DIR)/6_final.gds,$(FINAL_INPUTS),$(OPENROAD_VERSION),FINAL_SOURCE=$(BUILD_DIR)/5_eco2.odb $(OPENROAD) $(FLOW_DIR)/final.tcl)
 
@@ -161,9 +156,19 @@ signoff-checks: handoff shift_sim
 check-floorplan-final:
 	FLOORPLAN_ODB=$(BUILD_DIR)/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl
 
-signoff: handoff shift_sim
-	signoff run signoff/tench_rld.toml -j 8; status=$$?; \
-	$(MAKE) --no-print-directory signoff-checks; checks=$$?; \
+# The three views and the shift simulation run side by side, and so do the sign-off command and
+# the project's checks, which only read the build. Each one's output is printed when both end.
+signoff:
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory -j 4 views shift_sim
+	@mkdir -p $(BUILD_DIR)/logs
+	@start=$$(date +%s); \
+	signoff run signoff/tench_rld.toml -j 8 > $(BUILD_DIR)/logs/signoff.log 2>&1 & run=$$!; \
+	$(MAKE) --no-print-directory signoff-checks > $(BUILD_DIR)/logs/signoff_checks.log 2>&1; checks=$$?; \
+	echo "signoff-checks $$(( $$(date +%s) - start ))" >> $(BUILD_DIR)/reports/runtime.txt; \
+	wait $$run; status=$$?; \
+	echo "signoff $$(( $$(date +%s) - start ))" >> $(BUILD_DIR)/reports/runtime.txt; \
+	cat $(BUILD_DIR)/logs/signoff_checks.log $(BUILD_DIR)/logs/signoff.log; \
 	[ $$status -eq 0 ] && [ $$checks -eq 0 ]
 
 # Continuous integration: the model's tests, the testbench with coverage and mutants, the flow

@@ -6,19 +6,26 @@ proc setting {name default} {
 
 set views [dict create setup [setting ABUTMENT_SLOW_VIEW build/tench_rld/views/tench_rld_SS.lib] \
     hold [setting ABUTMENT_FAST_VIEW build/tench_rld/views/tench_rld_FF.lib]]
+set early_view [setting ABUTMENT_FAST_EARLY_VIEW build/tench_rld/views/tench_rld_FF_early.lib]
 set build [setting ABUTMENT_BUILD build/checks/abutment]
 set period_ps 1000
 set uncertainty_ps {setup 30 hold 8}
 
 # Sessions
-# Setup is timed with the slow view and hold with the fast one, each in a session with that view alone.
+# Setup is timed with the slow view and hold with the fast one, each in a session with that corner alone.
+# The hold session reads the fast early view for min analysis, since the launching copy's earliest
+# clock-to-output sets the hop's hold slack.
 if {![info exists ::env(ABUTMENT_CHECK)]} {
     file mkdir $build
     set failed 0
     foreach check {setup hold} {
-        set view [dict get $views $check]
-        if {![file exists $view]} {
-            puts "$check: FAIL there is no $view"
+        set needed [list [dict get $views $check]]
+        if {$check eq "hold"} {
+            lappend needed $early_view
+        }
+        set missing [lmap file $needed {expr {[file exists $file] ? [continue] : $file}}]
+        if {[llength $missing]} {
+            puts "$check: FAIL there is no [join $missing {, }]"
             set failed 1
             continue
         }
@@ -44,8 +51,16 @@ if {![info exists ::env(ABUTMENT_CHECK)]} {
 
 set check $::env(ABUTMENT_CHECK)
 set view [dict get $views $check]
-read_liberty $view
-set cell [get_lib_cells */tench_rld]
+if {$check eq "hold"} {
+    read_liberty -max $view
+    read_liberty -min $early_view
+} else {
+    read_liberty $view
+}
+set stream [open $view]
+regexp {library \((\w+)\)} [read $stream 200] -> library
+close $stream
+set cell [get_lib_cells $library/tench_rld]
 if {[llength $cell] != 1} {
     puts "$check: FAIL $view has no cell tench_rld"
     exit 1

@@ -11,6 +11,7 @@ set corners [setting LIBERTY_CORNERS {SS TT FF}]
 set database [setting LIBERTY_ODB build/tench_rld/6_final.odb]
 set spef_pattern [setting LIBERTY_SPEF build/tench_rld/views/tench_rld_CORNER.spef]
 set view_pattern [setting LIBERTY_VIEW build/tench_rld/views/tench_rld_CORNER.lib]
+set early_pattern [setting LIBERTY_EARLY_VIEW build/tench_rld/views/tench_rld_CORNER_early.lib]
 set sdc [setting LIBERTY_SDC constraints/func.sdc]
 set build [setting LIBERTY_BUILD build/checks/liberty]
 
@@ -54,9 +55,10 @@ if {![info exists ::env(LIBERTY_SESSION)]} {
     foreach corner $corners {
         puts "$corner"
         set view [string map [list CORNER $corner] $view_pattern]
+        set early_view [string map [list CORNER $corner] $early_pattern]
         set spef [string map [list CORNER $corner] $spef_pattern]
         set missing {}
-        foreach file [list $database $spef $view] {
+        foreach file [list $database $spef $view $early_view] {
             if {![file exists $file]} {
                 lappend missing $file
             }
@@ -83,8 +85,6 @@ if {![info exists ::env(LIBERTY_SESSION)]} {
         if {[dict size $figures] != 2} continue
 
         # Compare
-        # A view has one clock-to-output value for each arc, which the top uses for its hold checks too. We
-        # judge it against the latest arrival and print how far it lies from the earliest.
         set flat [dict get $figures flat]
         set view [dict get $figures view]
         set worst {}
@@ -97,7 +97,7 @@ if {![info exists ::env(LIBERTY_SESSION)]} {
                 if {[dict exists $view $port $kind]} {
                     set model [dict get $view $port $kind]
                 }
-                if {($value eq "none" && $model eq "none") || ($kind eq "output_min" && "none" in [list $value $model])} continue
+                if {$value eq "none" && $model eq "none"} continue
                 if {$value eq "none"} {
                     dict lappend missing "$kind: ports untimed in the block have an arc in the view" $port
                     continue
@@ -110,7 +110,6 @@ if {![info exists ::env(LIBERTY_SESSION)]} {
                 if {![dict exists $worst $kind] || abs($difference) > abs([lindex [dict get $worst $kind] 0])} {
                     dict set worst $kind [list $difference $port $value $model]
                 }
-                if {$kind eq "output_min"} continue
                 incr compared
                 if {abs($difference) > $tolerance_ps} {
                     lappend off [list [expr {abs($difference)}] [format "%s %s: block %.1f ps, view %.1f ps, %+.1f ps" \
@@ -122,8 +121,7 @@ if {![info exists ::env(LIBERTY_SESSION)]} {
         foreach kind {setup hold output_max output_min} {
             if {[dict exists $worst $kind]} {
                 lassign [dict get $worst $kind] difference port value model
-                puts [format "  %s %-10s %+7.1f ps at %s (block %.1f, view %.1f)" \
-                    [expr {$kind eq "output_min" ? "note, not judged:" : "worst"}] $kind $difference $port $value $model]
+                puts [format "  worst %-10s %+7.1f ps at %s (block %.1f, view %.1f)" $kind $difference $port $value $model]
             }
         }
         foreach problem [lrange [lsort -real -decreasing -index 0 $off] 0 [expr {$listed_ports - 1}]] {
@@ -181,11 +179,13 @@ if {$side eq "flat"} {
     set ::SCAN_EN 0
     read_sdc $clocks_sdc
 } else {
+    # The late view times setup and the latest outputs, the early view hold and the earliest outputs
     set view [string map [list CORNER $corner] $view_pattern]
-    read_liberty $view
-    set cell [get_lib_cells */tench_rld]
+    read_liberty -max $view
+    read_liberty -min [string map [list CORNER $corner] $early_pattern]
+    set cell [get_lib_cells tench_rld_$corner/tench_rld]
     if {[llength $cell] != 1} {
-        error "$view has no cell tench_rld"
+        error "$view has no cell tench_rld in a library tench_rld_$corner"
     }
 
     # A top with one copy of the view, every pin on a port of its own name

@@ -102,11 +102,18 @@ says = "FAIL res_out_valid output_max"
 needs = ["build/tench_rld/6_final.odb", "build/tench_rld/views/tench_rld_*.spef", "build/tench_rld/views/tench_rld_*.lib"]
 
 [[fault]]
+name = "late_early_view_output"
+build = "python3 tests/faults/shift_view_arc.py res_out_valid rising_edge 15 build/tench_rld/views/tench_rld_FF_early.lib"
+command = "openroad -exit -no_init scripts/check_liberty.tcl"
+says = "FAIL res_out_valid output_min"
+needs = ["build/tench_rld/6_final.odb", "build/tench_rld/views/tench_rld_*.spef", "build/tench_rld/views/tench_rld_*.lib"]
+
+[[fault]]
 name = "late_chain_setup"
 build = "python3 tests/faults/shift_view_arc.py hist_in_valid setup_rising 900"
 command = "openroad -exit -no_init scripts/check_abutment.tcl"
 says = "FAIL setup slack"
-needs = ["build/tench_rld/views/tench_rld_SS.lib", "build/tench_rld/views/tench_rld_FF.lib"]
+needs = ["build/tench_rld/views/tench_rld_SS.lib", "build/tench_rld/views/tench_rld_FF.lib", "build/tench_rld/views/tench_rld_FF_early.lib"]
 
 [[fault]]
 name = "coates_gate_reset"

@@ -168,41 +168,54 @@ foreach port $timed_inputs {
 }
 
 # Outputs
-# The latest arrival after the launching clk edge, at each load of the table. Arrivals that start
-# at an input port belong to the budgets, not to the block.
+# write_timing_model gives each output one table per edge, from its latest path. The earliest
+# clock-to-output is 6 to 21 ps shorter, mostly on the clock tree, because the kit's pin
+# capacitance ranges give the min analysis smaller loads. So each corner gets a second view,
+# tench_rld_CORNER_early.lib, for min analysis (read_liberty -min), whose output tables come from
+# the earliest paths. The AXI outputs, which the model leaves out, get both here.
+# Arrivals that start at an input port belong to the budgets, not to the block.
 # The SPEF is read again after each load, for the reason given at write_timing_model.
-set axi_loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16}
-foreach load $axi_loads {
-  set_load $load $axi_outputs
+set outputs [all_outputs]
+set axi_output_names [lmap port $axi_outputs {get_full_name $port}]
+set output_loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16}
+set early {}
+foreach load $output_loads {
+  set_load $load $outputs
   read_spef -corner $corner_name $view_dir/${design}_${view_corner}.spef
   sta::find_requireds
-  foreach port $axi_outputs {
+  foreach port $outputs {
     set name [get_full_name $port]
     set vertex [lindex [[sta::get_port_pin_error port $port] vertices] 0]
-    foreach rf {rise fall} {
-      set latest {}
-      set paths [$vertex path_iterator $rf max]
-      while {[$paths has_next]} {
-        set path [$paths next]
-        set tag [$path tag]
-        if {[string match "* input *" $tag]} continue
-        if {![regexp {^\S+ \S+ [v^]max (\S+) ([v^]) } $tag -> clock mark]} {
-          error "views: unexpected tag at $name: $tag"
+    foreach side {max min} {
+      foreach rf {rise fall} {
+        set found {}
+        set paths [$vertex path_iterator $rf $side]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          set tag [$path tag]
+          if {[string match "* input *" $tag]} continue
+          if {![regexp {^\S+ \S+ [v^](?:max|min) (\S+) ([v^]) } $tag -> clock mark]} {
+            error "views: unexpected tag at $name: $tag"
+          }
+          set edge_time [[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]
+          if {abs(fmod($edge_time + $clock_period / 2, $clock_period) - $clock_period / 2) > 1e-15} {
+            error "views: $name is launched by a $clock edge that is no rising edge of clk"
+          }
+          set arrival [expr {([$path arrival] - $edge_time) * 1e12}]
+          if {$found eq "" || ($side eq "max" ? $arrival > $found : $arrival < $found)} {
+            set found $arrival
+          }
         }
-        set edge_time [[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]
-        if {abs(fmod($edge_time + $clock_period / 2, $clock_period) - $clock_period / 2) > 1e-15} {
-          error "views: $name is launched by a $clock edge that is no rising edge of clk"
+        $paths finish
+        if {$found eq ""} continue
+        set entry [list $found [expr {[$vertex slew $rf $side] * 1e12}]]
+        if {$side eq "min"} {
+          dict set early $name $rf [concat [expr {[dict exists $early $name $rf] ? [dict get $early $name $rf] : {}}] [list $entry]]
+        } elseif {$name in $axi_output_names} {
+          set entries [expr {[dict exists $arcs $name rising_edge $rf] ? [dict get $arcs $name rising_edge $rf] : {}}]
+          lappend entries $entry
+          dict set arcs $name rising_edge $rf $entries
         }
-        set arrival [expr {([$path arrival] - $edge_time) * 1e12}]
-        if {$latest eq "" || $arrival > $latest} {
-          set latest $arrival
-        }
-      }
-      $paths finish
-      if {$latest ne ""} {
-        set entries [expr {[dict exists $arcs $name rising_edge $rf] ? [dict get $arcs $name rising_edge $rf] : {}}]
-        lappend entries [list $latest [expr {[$vertex slew $rf max] * 1e12}]]
-        dict set arcs $name rising_edge $rf $entries
       }
     }
   }
@@ -239,36 +252,77 @@ set lib_file $view_dir/${design}_${view_corner}.lib
 set handle [open $lib_file]
 set text [read $handle]
 close $handle
-if {![regexp {lu_table_template\((\w+)\)} $text -> template]} {
-  error "views: $lib_file has no table template"
+if {![regexp {lu_table_template\((\w+)\) \{\s*variable_1 : total_output_net_capacitance;\s*index_1\("([^"]+)"\)} $text -> template index]} {
+  error "views: $lib_file has no load table template"
 }
-set lines {}
+if {[lmap value [split $index ,] {format %.5f [string trim $value]}] ne [lmap load $output_loads {format %.5f $load}]} {
+  error "views: the table template's loads ($index) differ from $output_loads"
+}
+# The early view is the same model with each output's clock-to-output tables taken from its
+# earliest paths. Each line goes to both files, except the model's own rising_edge groups, which
+# stay in the late view only.
+set pins [lsort -unique [concat [dict keys $arcs] [dict keys $early]]]
+set late_lines {}
+set early_lines {}
 set pin ""
+set group {}
 set added 0
 foreach line [split $text "\n"] {
-  if {[regexp {^(\s*)pin\("([^"]+)"\) \{$} $line -> indent name] && [dict exists $arcs $name]} {
+  if {[regexp {^library \((\w+)\) \{$} $line -> library]} {
+    lappend late_lines $line
+    lappend early_lines "library (${library}_early) \{"
+    continue
+  }
+  if {[regexp {^(\s*)pin\("([^"]+)"\) \{$} $line -> indent name] && $name in $pins} {
     set pin $name
     set pin_indent $indent
-  } elseif {$pin ne "" && [regexp {timing_type : (\w+);} $line -> type] && [dict exists $arcs $pin $type]} {
-    error "views: $pin already has a $type arc in $lib_file"
-  } elseif {$pin ne "" && $line eq "$pin_indent\}"} {
-    dict for {type values} [dict get $arcs $pin] {
-      if {$type eq "rising_edge"} {
-        lappend lines [edge_group $pin_indent $template $axi_loads $values]
-      } else {
-        lappend lines [constraint_group $pin_indent $type $values]
+  } elseif {$pin ne "" && $line eq "$pin_indent  timing() \{"} {
+    set group [list $line]
+    continue
+  } elseif {[llength $group]} {
+    lappend group $line
+    if {$line eq "$pin_indent  \}"} {
+      set text_group [join $group "\n"]
+      set group {}
+      regexp {timing_type : (\w+);} $text_group -> type
+      if {[dict exists $arcs $pin $type]} {
+        error "views: $pin already has a $type arc in $lib_file"
       }
+      lappend late_lines $text_group
+      if {!($type eq "rising_edge" && [dict exists $early $pin])} {
+        lappend early_lines $text_group
+      }
+    }
+    continue
+  } elseif {$pin ne "" && $line eq "$pin_indent\}"} {
+    if {[dict exists $arcs $pin]} {
+      dict for {type values} [dict get $arcs $pin] {
+        if {$type eq "rising_edge"} {
+          lappend late_lines [edge_group $pin_indent $template $output_loads $values]
+        } else {
+          set constraint [constraint_group $pin_indent $type $values]
+          lappend late_lines $constraint
+          lappend early_lines $constraint
+        }
+      }
+    }
+    if {[dict exists $early $pin]} {
+      lappend early_lines [edge_group $pin_indent $template $output_loads [dict get $early $pin]]
     }
     incr added
     set pin ""
   }
-  lappend lines $line
+  lappend late_lines $line
+  lappend early_lines $line
 }
-if {$added != [dict size $arcs]} {
-  error "views: found $added of the [dict size $arcs] AXI pins in $lib_file"
+if {$added != [llength $pins]} {
+  error "views: found $added of the [llength $pins] pins with added arcs in $lib_file"
 }
 set handle [open $lib_file w]
-puts -nonewline $handle [join $lines "\n"]
+puts -nonewline $handle [join $late_lines "\n"]
+close $handle
+set handle [open $view_dir/${design}_${view_corner}_early.lib w]
+puts -nonewline $handle [join $early_lines "\n"]
 close $handle
 
 # Count of AXI ports with arcs, beside the block's timing
@@ -281,4 +335,6 @@ foreach port [concat $axi_inputs $axi_outputs] {
 set handle [open $report_dir/views_timing_${view_corner}.txt a]
 puts $handle [format "%s AXI ports with arcs: inputs %d of %d, outputs %d of %d" $view_corner \
   [dict get $timed input] [llength $axi_inputs] [dict get $timed output] [llength $axi_outputs]]
+puts $handle [format "%s outputs with an earliest clock-to-output arc: %d of %d" $view_corner \
+  [dict size $early] [llength $outputs]]
 close $handle
