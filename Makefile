@@ -98,7 +98,7 @@ SHIFT_SIM_INPUTS := $(BUILD_DIR)/6_final.v $(BUILD_DIR)/reports/scan_chains.txt 
   tb/tench_rld_shift_tb.sv tb/asap7_cells.sv models/fakeram_256x64.sv models/fakeram7_128x64.sv
 ICARUS_VERSION := iverilog -V 2>&1 | head -n 1
 
-.PHONY: cts_trunk cts_gated cts_hold cts global_route route eco eco_spef eco_second final views views_SS views_TT views_FF shift_sim
+.PHONY: cts_trunk cts_gated cts_hold cts global_route route eco eco_spef eco_second final views views_SS views_TT views_FF views_shift shift_sim
 
 cts_trunk: place
 	$(call stage,cts_trunk,$(BUILD_DIR)/4_1_cts_trunk.odb,$(BUILD_DIR)/3_place.odb $(CLOCK_INPUTS),$(OPENROAD_VERSION),CLOCK_STEP=trunk $(OPENROAD) $(FLOW_DIR)/clock.tcl)
@@ -133,10 +133,13 @@ eco_second: eco_spef
 final: eco_second
 	$(call stage,final,$(BUILD_DIR)/6_final.gds,$(FINAL_INPUTS),$(OPENROAD_VERSION),FINAL_SOURCE=$(BUILD_DIR)/5_eco2.odb $(OPENROAD) $(FLOW_DIR)/final.tcl)
 
-views: views_SS views_TT views_FF
+views: views_SS views_TT views_FF views_shift
 
 views_SS views_TT views_FF: views_%: final
 	$(call stage,views_$*,$(BUILD_DIR)/views/tench_rld_$*.lib,$(VIEWS_INPUTS),$(OPENROAD_VERSION),VIEW_CORNER=$* $(OPENROAD) $(FLOW_DIR)/views.tcl)
+
+views_shift: final
+	$(call stage,views_shift,$(BUILD_DIR)/views/tench_rld_shift.sdc,$(VIEWS_INPUTS) constraints/shift.sdc,$(OPENROAD_VERSION),VIEW_CORNER=shift $(OPENROAD) $(FLOW_DIR)/views.tcl)
 
 shift_sim: final
 	$(call stage,shift_sim,$(BUILD_DIR)/shift_sim/sim.log,$(SHIFT_SIM_INPUTS),$(ICARUS_VERSION),scripts/shift_sim.sh)
@@ -156,14 +159,17 @@ signoff-checks: handoff shift_sim
 check-floorplan-final:
 	FLOORPLAN_ODB=$(BUILD_DIR)/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl
 
-# The three views and the shift simulation run side by side, and so do the sign-off command and
-# the project's checks, which only read the build. Each one's output is printed when both end.
+# The views and the shift simulation run side by side, and so do the sign-off command and the
+# project's checks, which only read the build. Each one's output is printed when both end.
+# SIGNOFF_ARGS=--release applies the release bars.
+SIGNOFF_ARGS ?=
+
 signoff:
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory -j 4 views shift_sim
 	@mkdir -p $(BUILD_DIR)/logs
 	@start=$$(date +%s); \
-	signoff run signoff/tench_rld.toml -j 8 > $(BUILD_DIR)/logs/signoff.log 2>&1 & run=$$!; \
+	signoff run signoff/tench_rld.toml -j 8 $(SIGNOFF_ARGS) > $(BUILD_DIR)/logs/signoff.log 2>&1 & run=$$!; \
 	$(MAKE) --no-print-directory signoff-checks > $(BUILD_DIR)/logs/signoff_checks.log 2>&1; checks=$$?; \
 	echo "signoff-checks $$(( $$(date +%s) - start ))" >> $(BUILD_DIR)/reports/runtime.txt; \
 	wait $$run; status=$$?; \

@@ -1,4 +1,5 @@
-# Hand-off views of tench_rld for one corner a session (VIEW_CORNER=SS, TT or FF)
+# Hand-off views of tench_rld for one corner a session (VIEW_CORNER=SS, TT or FF), and the shift
+# mode's constraints in a session of their own (VIEW_CORNER=shift)
 
 source flow/tench_rld/setup.tcl
 foreach file [lsort [glob flow/lib/*.tcl]] {
@@ -11,7 +12,8 @@ if {[info exists ::env(THREAD_COUNT)]} {
 
 # One corner loaded. With several, every view gets the slow corner's clock-to-output, which hides
 # hold at the top.
-set view_corner $::env(VIEW_CORNER)
+set view_mode [expr {$::env(VIEW_CORNER) eq "shift" ? "shift" : "func"}]
+set view_corner [expr {$view_mode eq "shift" ? "SS" : $::env(VIEW_CORNER)}]
 set corner_name [dict get {SS slow TT typical FF fast} $view_corner]
 set corners [list $corner_name]
 dict set corner_lists typical TC_NLDM_LIB_FILES_T
@@ -19,13 +21,13 @@ dict set corner_lists typical TC_NLDM_LIB_FILES_T
 set view_dir $build_dir/views
 file mkdir $view_dir
 
-# The functional SDC without set_driving_cell, since write_timing_model would count the clock
-# port's driver into every arc
-set handle [open $::env(SDC_FILE)]
+# The mode's SDC without set_driving_cell, since write_timing_model would count the clock port's
+# driver into every arc, and the chip's own cells drive the ports
+set handle [open [expr {$view_mode eq "shift" ? "constraints/shift.sdc" : $::env(SDC_FILE)}]]
 set sdc_lines [split [read $handle] "\n"]
 close $handle
 file mkdir $build_dir/objects
-set view_sdc $build_dir/objects/func_no_driver_${view_corner}.sdc
+set view_sdc $build_dir/objects/${view_mode}_no_driver_${view_corner}.sdc
 set handle [open $view_sdc w]
 foreach line $sdc_lines {
   if {![regexp {^\s*set_driving_cell\s} $line]} {
@@ -38,6 +40,10 @@ set ::env(SDC_FILE) $view_sdc
 stage_open $build_dir/6_final.odb
 set ::clock_tree_built 1
 stage_read_sdc
+if {$view_mode eq "shift"} {
+  write_sdc $view_dir/${design}_shift.sdc
+  exit
+}
 set hold_cycles [expr {$shift_period_cycles - 1}]
 set_multicycle_path -setup $shift_period_cycles -from [get_ports scan_en]
 set_multicycle_path -hold $hold_cycles -from [get_ports scan_en]
@@ -102,7 +108,7 @@ write_timing_model -scene $corner_name -library_name ${design}_${view_corner} -c
 # Abstract, constraints and netlist do not depend on the corner, so the slow session writes them
 if {$view_corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
-  write_sdc $view_dir/$design.sdc
+  write_sdc $view_dir/${design}_func.sdc
   file copy -force $build_dir/6_final.v $view_dir/$design.v
 }
 
