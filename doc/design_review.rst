@@ -2,9 +2,10 @@ Tench-RLD design review
 =======================
 
 The plan was reviewed against the requirements before design work started, by working concrete
-cases through it. A second reading of the plan added cases S1 to S4. Each row gives the failing
-case, its severity, the fix that the specification now carries, and the test or run that covers
-it. Testbench runs are named by their plusargs (see design.json).
+cases through it. A second reading of the plan added cases S1 to S4, and the hand-off views of the
+routed block added H1. Each row gives the failing case, its severity, the fix that the
+specification now carries, and the test or run that covers it. Testbench runs are named by their
+plusargs (see design.json).
 
 =====  ========  ================================================  ================================  ===============================
 Case   Severity  Failing case                                      Fix                               Covered by
@@ -60,6 +61,12 @@ S4     serious   aclk_phase aligned with the chip's aclk makes     aclk_phase is
                  the block's aclk rise a clk cycle late, in        next value of the chip's aclk,    relation); integration notes
                  antiphase.                                        high in the cycle before it
                                                                    rises
+H1     serious   The Liberty view holds one clock-to-output table  Early views (tench_rld_CORNER_    check_liberty judges the earliest
+                 per output edge, from the latest path. On the     early.lib) for min analysis,      output at SS, TT and FF; fault
+                 same path the earliest arrival is up to 30 ps     with each output's tables from    late_early_view_output;
+                 shorter at SS (the kit's pin capacitance          its earliest path; the late       check_abutment times the hop's
+                 ranges), so a hold check at the top read up to    views stay for max analysis       hold with the early FF view
+                 21 ps optimistic.
 =====  ========  ================================================  ================================  ===============================
 
 Noted without a fix: corrected values saturate at 4,095.94 by the fixed format, so a bin with more

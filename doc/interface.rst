@@ -51,8 +51,9 @@ rising edge of clk, and its output, through the test-mode clock select, is the a
 chip must drive aclk_phase high exactly in the clk cycle before its own AXI clock rises, so that
 the block's aclk rises on the same clk edge as the controller's. For example, with the chip's
 aclk rising at clk edges 0, 2 and 4, aclk_phase is high between edges 1 and 2 and between edges 3
-and 4, and low otherwise. aclk_phase is the D input of the chip's own divide-by-two flop, retimed
-once beside each instance, so one register stage more or less inverts aclk and must be avoided.
+and 4, and low otherwise. That is the value at the D input of the chip's own divide-by-two flop.
+Each register stage delays the phase by one clk cycle, so a register beside each instance must take
+the divider's output (the chip's aclk as data), and one stage more or less inverts aclk.
 The AXI timing of the block assumes this alignment. aclk runs through reset, because the divider
 flop has no reset.
 
