@@ -487,7 +487,7 @@ def test_committed_results_match_model(name):
     instance_id, threshold, count, ntaps = model.read_hex(CASES_DIR / f"{name}.config.hex")
     points = model.read_points(CASES_DIR / f"{name}.points.hex")
     results = model.read_hex(CASES_DIR / f"{name}.results.hex")
-    assert len(points) == count <= (12 if name == "workload" else 8)
+    assert len(points) == count <= (12 if name in ("workload", "coates") else 8)
     assert len(results) == 5 * count
     for index, (header, data) in enumerate(points):
         words = model.process_point(header, data, table, instance_id, threshold, ntaps)

@@ -956,6 +956,15 @@ module tench_rld_tb;
     if (seen_s_axi_arready && seen_s_axi_rvalid) begin
       fail("arready high while a read response is pending");
     end
+
+    // One access of each kind at a time, so a ready must stay low until the response has gone
+    if (seen_s_axi_awready && writes_open != 0) begin
+      fail("awready high while a write is outstanding");
+    end
+    if (seen_s_axi_arready && reads_open != 0) begin
+      fail("arready high while a read is outstanding");
+    end
+
     if (seen_s_axi_bvalid && seen_s_axi_bresp != 2'b00) begin
       fail($sformatf("bresp %0d", seen_s_axi_bresp));
     end
@@ -2134,6 +2143,7 @@ module tench_rld_tb;
   logic [31:0] overlap_write_data;
   logic [11:0] overlap_read_address;
   logic [31:0] overlap_read_data;
+  bit          overlap_read_ok;
   int          overlap_read_delay;
   int          overlap_write_delay;
 
@@ -2145,10 +2155,9 @@ module tench_rld_tb;
   endtask
 
   task automatic overlap_read();
-    bit ok;
     repeat (overlap_read_delay) axi_slot();
-    axi_read(overlap_read_address, overlap_read_data, ok);
-    if (!ok) fail("overlapped read did not complete");
+    axi_read(overlap_read_address, overlap_read_data, overlap_read_ok);
+    if (!overlap_read_ok) fail("overlapped read did not complete");
   endtask
 
   // A write and a read of one register taken at the same aclk edge: the read returns the value
@@ -2177,6 +2186,44 @@ module tench_rld_tb;
                      old_value));
     end
     expect_reg(address, new_value, mask, "register after read during write");
+  endtask
+
+  // A table read taken a given number of aclk cycles after the commit of kernel 40. At the
+  // commit's own edge it reads the committed word and gets the old one. Later it reads another
+  // word, which must come back whole however long the commit holds the table port.
+  localparam int COMMIT_SLOT = 40;
+
+  task automatic read_during_commit(input int delay, input int write_latency, input int read_latency,
+                                    output bit overlapped);
+    logic [63:0] new_word;
+    logic [31:0] expected;
+    int read_slot;
+    int lag;
+    new_word = other_kernel(COMMIT_SLOT);
+    read_slot = delay == 0 ? COMMIT_SLOT : COMMIT_SLOT + delay;
+    expected = delay % 2 == 0 ? kernel_table[read_slot][63:32] : kernel_table[read_slot][31:0];
+    reg_write(REG_KERNEL + 12'(8 * COMMIT_SLOT), new_word[31:0]);
+    lag = (write_latency - read_latency) / 2 + delay;
+    overlap_write_address = REG_KERNEL + 12'(8 * COMMIT_SLOT + 4);
+    overlap_write_data = new_word[63:32];
+    overlap_read_address = REG_KERNEL + 12'(8 * read_slot + (delay % 2 == 0 ? 4 : 0));
+    overlap_write_delay = lag < 0 ? -lag : 0;
+    overlap_read_delay = lag > 0 ? lag : 0;
+    axi_slot();
+    fork
+      overlap_write();
+      overlap_read();
+    join
+    overlapped = ar_edge < b_edge;
+    if (ar_edge - aw_edge != 2 * delay) begin
+      fail($sformatf("bench placed the table read %0d cycles after the commit, not %0d", ar_edge - aw_edge,
+                     2 * delay));
+    end else if (overlap_read_ok && overlap_read_data !== expected) begin
+      fail($sformatf("read of kernel %0d %0d aclk cycles after a commit returned %08h, expected %08h", read_slot,
+                     delay, overlap_read_data, expected));
+    end
+    expect_kernel(COMMIT_SLOT, new_word, "kernel after a commit met by a table read");
+    write_kernel(COMMIT_SLOT, kernel_table[COMMIT_SLOT]);
   endtask
 
   // One short point whose gap meets a write-1-to-clear of STATUS.short at a given offset
@@ -2254,6 +2301,8 @@ module tench_rld_tb;
     int middle;
     int choice;
     int boundary;
+    int overlaps;
+    bit overlapped;
     bit stays;
     bit seen_set;
     bit seen_clear;
@@ -2313,6 +2362,17 @@ module tench_rld_tb;
     read_during_write(REG_ID, 32'h0000_0002, 32'h0000_0005, 32'h7, write_latency, read_latency);
     read_during_write(REG_CTRL, 32'h0000_0000, 32'h0000_0001, 32'h1, write_latency, read_latency);
     configure();
+
+    // Table reads against a kernel commit that holds the table port
+    overlaps = 0;
+    for (int delay = 0; delay <= 6; delay++) begin
+      read_during_commit(delay, write_latency, read_latency, overlapped);
+      if (overlapped) overlaps++;
+    end
+    $display("axi: %0d of 7 table reads were taken while a commit was open", overlaps);
+    if (overlaps < 3) begin
+      fail("the table reads did not meet the commit");
+    end
 
     // Write-1-to-clear against the event of a short point, in steps of one cycle. The bit stays set
     // when the clear comes first or in the same cycle, so the bits read 1 and then 0.

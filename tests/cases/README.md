@@ -9,7 +9,7 @@ checkout:
 A build with fewer taps needs its own set, for example
 `python3 model/gen_cases.py --ntaps 4 --out build/cases_ntaps4`. The kernel table and the points
 are the same for every NTAPS, and only the results and the config change. The model's checks of
-what each case exercises only run for NTAPS 8.
+what each case exercises run for NTAPS 6 and 8.
 
 The first line of each file is a `//` comment, which `$readmemh` skips.
 
@@ -30,7 +30,7 @@ files, and the testbench makes its own.
 | Case | ID | THRESHOLD | Points | Content |
 | --- | --- | --- | --- | --- |
 | workload | 5 | 0x0040 | 12 | ambient counts and one to four returns through the point's kernel, first-photon statistics, 2,000 to 60,000 shots, pile-up in the strong returns |
-| coates | 2 | 0x0020 | 8 | count equal to the survivors, S reaching 0, counts past N, N of 0 and 3, empty histogram, single bins at 0 and 1,023, the ratio rounding to 0 and to 1, the product saturating |
+| coates | 2 | 0x0020 | 10 | count equal to the survivors, S reaching 0, counts past N, N of 0 and 3, empty histogram, single bins at 0 and 1,023, the ratio rounding to 0 and to 1, the product saturating, N of 200,000 with S above 2^16 in every bin, exact ties in the last RL update of an even and an odd bin |
 | picker | 6 | 0x0030 | 8 | plateaus, saturated plateaus, staircases, maxima at bins 0 and 1,023, ties, more than four maxima, maxima equal to THRESHOLD |
 | zero_ratio | 1 | 0x0008 | 8 | single counts of corrected value 1.0 through kernel 0 and others, at both ends and in pairs |
 | saturate | 7 | 0x0000 | 6 | corrected values, f, q, c and the estimate all reaching 65,535 |
