@@ -231,6 +231,26 @@ def coates_case(kernels):
     counts[300:302] = [39, 27]
     counts[701:703] = [38, 26]
     case.add(KERNEL_ZERO_RATIO, 4096, counts)
+
+    # Coates ratio and N x L ties at an even and an odd bin. Bins 300 and 701 take 1,024 of 7,619
+    # and 2,048 of 6,551 survivors, and both their ratios (550.5 and 1,280.5) and their products are
+    # exact ties with an even quotient. The narrow kernel keeps the estimate at these bins equal to
+    # the corrected value, so each tie shows in the reported value. Bins 100 and 400 only set the
+    # survivor counts.
+    counts = [0] * model.BINS
+    counts[100] = 61
+    counts[300] = 1024
+    counts[400] = 44
+    counts[701] = 2048
+    case.add(KERNEL_NARROW, 7680, counts)
+
+    # RL ratio ties at an even and an odd bin. A corrected value of 4,480 through the narrow kernel
+    # gives f = 4,462 and a ratio of exactly 4,112.5 in every iteration. Rounded to even, the
+    # estimate stays at 4,480, while rounding up would make it 4,481.
+    counts = [0] * model.BINS
+    counts[300] = 261
+    counts[701] = 227
+    case.add(KERNEL_NARROW, 2000, counts)
     return case
 
 
@@ -421,6 +441,7 @@ def check_saturate(case, kernels, ntaps):
 def check_coates(case, kernels, ntaps):
     large_survivors = set()
     update_ties = set()
+    picks = []
     for point in case.points:
         counts, shots, corrected, iterations = point_stages(point, kernels, ntaps)
         survivors = shots
@@ -429,11 +450,24 @@ def check_coates(case, kernels, ntaps):
                 large_survivors.add(index % 2)
             survivors = max(0, survivors - count)
         x, f, q, c, final = iterations[-1]
-        for bin_index, _ in model.pick(final, case.threshold):
+        picks.append(model.pick(final, case.threshold))
+        for bin_index, _ in picks[-1]:
             if x[bin_index] * c[bin_index] % (1 << 13) == 1 << 11:
                 update_ties.add(bin_index % 2)
     assert large_survivors == {0, 1}, large_survivors
     assert update_ties == {0, 1}, update_ties
+
+    # A tie rounded up at any stage in HALF_UP_STAGES, in either lane, must change a reported echo
+    table = [kernel_word(taps) for taps in kernels]
+    for stage in model.HALF_UP_STAGES:
+        for lane in (0, 1):
+            changed = False
+            for point, picked in zip(case.points, picks):
+                final = model.run_point(*point, table, ntaps, {(stage, lane)})[4][-1]
+                if model.pick(final, case.threshold) != picked:
+                    changed = True
+                    break
+            assert changed, (stage, lane)
 
 
 def check_workload(case, kernels, ntaps):

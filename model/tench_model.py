@@ -19,6 +19,11 @@ NTAPS = 6
 SAT16 = 0xFFFF
 ONE_Q12 = 4096
 
+# Rounding stages at which half_up rounds ties up rather than to even, in lane 0 or 1 (the bin's
+# parity). The hardware has no such mode. Only the generator's checks set it, to show that the
+# vectors see a tie at each stage.
+HALF_UP_STAGES = ("coates ratio", "coates product", "rl ratio")
+
 HEADER_MARKER = 0x2D36
 WORD_CREDIT = 0
 WORD_HEADER = 1
@@ -27,13 +32,13 @@ WORD_ECHO = 2
 
 # Rounding and saturation
 
-def rne(x, s):
+def rne(x, s, half_up=False):
     if s == 0:
         return x
     quotient = x >> s
     remainder = x - (quotient << s)
     half = 1 << (s - 1)
-    if remainder > half or (remainder == half and quotient & 1):
+    if remainder > half or (remainder == half and (half_up or quotient & 1)):
         quotient += 1
     return quotient
 
@@ -56,13 +61,13 @@ def reciprocal(divisor):
     return recip, msb
 
 
-def ratio(numerator, divisor):
+def ratio(numerator, divisor, half_up=False):
     if numerator == 0:
         return 0
     if divisor == 0:
         return SAT16
     recip, msb = reciprocal(divisor)
-    return sat16(rne(numerator * recip, 4 + msb))
+    return sat16(rne(numerator * recip, 4 + msb, half_up))
 
 
 # Pile-up correction
@@ -78,24 +83,25 @@ def log_term(r):
     return shift * LN2_Q16 + LOG_TABLE[index] - rne(LOG_SLOPE[index] * weight, 6)
 
 
-def corrected_value(count, survivors, shots):
+def corrected_value(count, survivors, shots, half_up=()):
     if count == 0:
         return 0
     if count >= survivors:
         return SAT16
-    r = ratio(count, survivors)
+    r = ratio(count, survivors, "coates ratio" in half_up)
     if r >= ONE_Q12:
         return SAT16
     if r == 0:
         return 0
-    return sat16(rne(shots * log_term(r), 12))
+    return sat16(rne(shots * log_term(r), 12, "coates product" in half_up))
 
 
-def coates(counts, shots):
+def coates(counts, shots, half_up=()):
     survivors = shots
     corrected = []
-    for count in counts:
-        corrected.append(corrected_value(count, survivors, shots))
+    for index, count in enumerate(counts):
+        stages = [stage for stage, lane in half_up if lane == index % 2]
+        corrected.append(corrected_value(count, survivors, shots, stages))
         survivors = max(0, survivors - count)
     return corrected
 
@@ -126,23 +132,23 @@ def correlate(q, taps):
     return result
 
 
-def rl_iteration_detail(x, d, taps):
+def rl_iteration_detail(x, d, taps, half_up=()):
     f = forward(x, taps)
-    q = [ratio(d[i], f[i]) for i in range(len(d))]
+    q = [ratio(d[i], f[i], ("rl ratio", i % 2) in half_up) for i in range(len(d))]
     c = correlate(q, taps)
     new_x = [sat16(rne(x[i] * c[i], 12)) for i in range(len(x))]
     return new_x, f, q, c
 
 
-def rl_iteration(x, d, taps):
-    return rl_iteration_detail(x, d, taps)[0]
+def rl_iteration(x, d, taps, half_up=()):
+    return rl_iteration_detail(x, d, taps, half_up)[0]
 
 
-def richardson_lucy(d, taps, iterations=8):
+def richardson_lucy(d, taps, iterations=8, half_up=()):
     estimates = []
     x = list(d)
     for _ in range(iterations):
-        x = rl_iteration(x, d, taps)
+        x = rl_iteration(x, d, taps, half_up)
         estimates.append(x)
     return estimates
 
@@ -217,22 +223,22 @@ def kernel_taps(kernel_word, ntaps=NTAPS):
     return [(kernel_word >> (8 * k)) & 0xFF for k in range(ntaps)]
 
 
-def run_point(header_word, data_words, kernel_table, ntaps=NTAPS):
+def run_point(header_word, data_words, kernel_table, ntaps=NTAPS, half_up=()):
     header = parse_header(header_word)
     counts = unpack_bins(data_words)
     taps = kernel_taps(kernel_table[header["kernel"]], ntaps)
-    corrected = coates(counts, header["shots"])
-    estimates = richardson_lucy(corrected, taps)
+    corrected = coates(counts, header["shots"], half_up)
+    estimates = richardson_lucy(corrected, taps, half_up=half_up)
     return header, counts, taps, corrected, estimates
 
 
-def process_point(header_word, data_words, kernel_table, instance_id, threshold, ntaps=NTAPS):
+def process_point(header_word, data_words, kernel_table, instance_id, threshold, ntaps=NTAPS, half_up=()):
     header = parse_header(header_word)
     if header["marker"] != HEADER_MARKER:
         raise ValueError(f"header marker {header['marker']:#06x} is not {HEADER_MARKER:#06x}")
     if header["destination"] != instance_id:
         raise ValueError(f"point is for instance {header['destination']}, not {instance_id}")
-    _, _, _, _, estimates = run_point(header_word, data_words, kernel_table, ntaps)
+    _, _, _, _, estimates = run_point(header_word, data_words, kernel_table, ntaps, half_up)
     return result_words(instance_id, header["tag"], pick(estimates[-1], threshold))
 
 

@@ -49,6 +49,14 @@ def test_rne_off_the_tie():
     assert model.rne(0, 7) == 0
 
 
+def test_rne_half_up_rounds_ties_up():
+    assert model.rne(5, 1, half_up=True) == 3
+    assert model.rne(7, 1, half_up=True) == 4
+    assert model.rne(0x28, 4, half_up=True) == 3
+    assert model.rne(0x27, 4, half_up=True) == 2
+    assert model.rne(0x29, 4, half_up=True) == 3
+
+
 def test_sat16():
     assert model.sat16(65534) == 65534
     assert model.sat16(65535) == 65535
