@@ -19,10 +19,11 @@ NTAPS = 6
 SAT16 = 0xFFFF
 ONE_Q12 = 4096
 
-# Rounding stages at which half_up rounds ties up rather than to even, in lane 0 or 1 (the bin's
-# parity). The hardware has no such mode. Only the generator's checks set it, to show that the
-# vectors see a tie at each stage.
-HALF_UP_STAGES = ("coates ratio", "coates product", "rl ratio")
+# Rounding stages whose ties can be forced up or down in lane 0 or 1 (the bin's parity). The
+# hardware rounds every tie to even and has no such mode. Only the generator's checks force a
+# stage, to show that the vectors see a tie there.
+TIE_STAGES = ("coates ratio", "coates product", "rl ratio", "forward", "correlation", "update")
+TIE_MODES = ("up", "down")
 
 HEADER_MARKER = 0x2D36
 WORD_CREDIT = 0
@@ -32,13 +33,13 @@ WORD_ECHO = 2
 
 # Rounding and saturation
 
-def rne(x, s, half_up=False):
+def rne(x, s, tie="even"):
     if s == 0:
         return x
     quotient = x >> s
     remainder = x - (quotient << s)
     half = 1 << (s - 1)
-    if remainder > half or (remainder == half and (half_up or quotient & 1)):
+    if remainder > half or (remainder == half and (tie == "up" or (tie == "even" and quotient & 1))):
         quotient += 1
     return quotient
 
@@ -61,13 +62,13 @@ def reciprocal(divisor):
     return recip, msb
 
 
-def ratio(numerator, divisor, half_up=False):
+def ratio(numerator, divisor, tie="even"):
     if numerator == 0:
         return 0
     if divisor == 0:
         return SAT16
     recip, msb = reciprocal(divisor)
-    return sat16(rne(numerator * recip, 4 + msb, half_up))
+    return sat16(rne(numerator * recip, 4 + msb, tie))
 
 
 # Pile-up correction
@@ -83,32 +84,38 @@ def log_term(r):
     return shift * LN2_Q16 + LOG_TABLE[index] - rne(LOG_SLOPE[index] * weight, 6)
 
 
-def corrected_value(count, survivors, shots, half_up=()):
+def lane_ties(ties, stage):
+    return [ties.get((stage, lane), "even") for lane in (0, 1)] if ties else ["even", "even"]
+
+
+def corrected_value(count, survivors, shots, ratio_tie="even", product_tie="even"):
     if count == 0:
         return 0
     if count >= survivors:
         return SAT16
-    r = ratio(count, survivors, "coates ratio" in half_up)
+    r = ratio(count, survivors, ratio_tie)
     if r >= ONE_Q12:
         return SAT16
     if r == 0:
         return 0
-    return sat16(rne(shots * log_term(r), 12, "coates product" in half_up))
+    return sat16(rne(shots * log_term(r), 12, product_tie))
 
 
-def coates(counts, shots, half_up=()):
+def coates(counts, shots, ties=None):
+    ratio_ties = lane_ties(ties, "coates ratio")
+    product_ties = lane_ties(ties, "coates product")
     survivors = shots
     corrected = []
     for index, count in enumerate(counts):
-        stages = [stage for stage, lane in half_up if lane == index % 2]
-        corrected.append(corrected_value(count, survivors, shots, stages))
+        lane = index % 2
+        corrected.append(corrected_value(count, survivors, shots, ratio_ties[lane], product_ties[lane]))
         survivors = max(0, survivors - count)
     return corrected
 
 
 # Richardson-Lucy iterations
 
-def forward(x, taps):
+def forward(x, taps, ties=("even", "even")):
     size = len(x)
     result = []
     for i in range(size):
@@ -116,11 +123,11 @@ def forward(x, taps):
         for k, tap in enumerate(taps):
             if i - k >= 0:
                 total += tap * x[i - k]
-        result.append(sat16(rne(total, 8)))
+        result.append(sat16(rne(total, 8, ties[i % 2])))
     return result
 
 
-def correlate(q, taps):
+def correlate(q, taps, ties=("even", "even")):
     size = len(q)
     result = []
     for i in range(size):
@@ -128,27 +135,29 @@ def correlate(q, taps):
         for k, tap in enumerate(taps):
             if i + k < size:
                 total += tap * q[i + k]
-        result.append(sat16(rne(total, 8)))
+        result.append(sat16(rne(total, 8, ties[i % 2])))
     return result
 
 
-def rl_iteration_detail(x, d, taps, half_up=()):
-    f = forward(x, taps)
-    q = [ratio(d[i], f[i], ("rl ratio", i % 2) in half_up) for i in range(len(d))]
-    c = correlate(q, taps)
-    new_x = [sat16(rne(x[i] * c[i], 12)) for i in range(len(x))]
+def rl_iteration_detail(x, d, taps, ties=None):
+    f = forward(x, taps, lane_ties(ties, "forward"))
+    ratio_ties = lane_ties(ties, "rl ratio")
+    q = [ratio(d[i], f[i], ratio_ties[i % 2]) for i in range(len(d))]
+    c = correlate(q, taps, lane_ties(ties, "correlation"))
+    update_ties = lane_ties(ties, "update")
+    new_x = [sat16(rne(x[i] * c[i], 12, update_ties[i % 2])) for i in range(len(x))]
     return new_x, f, q, c
 
 
-def rl_iteration(x, d, taps, half_up=()):
-    return rl_iteration_detail(x, d, taps, half_up)[0]
+def rl_iteration(x, d, taps, ties=None):
+    return rl_iteration_detail(x, d, taps, ties)[0]
 
 
-def richardson_lucy(d, taps, iterations=8, half_up=()):
+def richardson_lucy(d, taps, iterations=8, ties=None):
     estimates = []
     x = list(d)
     for _ in range(iterations):
-        x = rl_iteration(x, d, taps, half_up)
+        x = rl_iteration(x, d, taps, ties)
         estimates.append(x)
     return estimates
 
@@ -223,22 +232,22 @@ def kernel_taps(kernel_word, ntaps=NTAPS):
     return [(kernel_word >> (8 * k)) & 0xFF for k in range(ntaps)]
 
 
-def run_point(header_word, data_words, kernel_table, ntaps=NTAPS, half_up=()):
+def run_point(header_word, data_words, kernel_table, ntaps=NTAPS, ties=None):
     header = parse_header(header_word)
     counts = unpack_bins(data_words)
     taps = kernel_taps(kernel_table[header["kernel"]], ntaps)
-    corrected = coates(counts, header["shots"], half_up)
-    estimates = richardson_lucy(corrected, taps, half_up=half_up)
+    corrected = coates(counts, header["shots"], ties)
+    estimates = richardson_lucy(corrected, taps, ties=ties)
     return header, counts, taps, corrected, estimates
 
 
-def process_point(header_word, data_words, kernel_table, instance_id, threshold, ntaps=NTAPS, half_up=()):
+def process_point(header_word, data_words, kernel_table, instance_id, threshold, ntaps=NTAPS, ties=None):
     header = parse_header(header_word)
     if header["marker"] != HEADER_MARKER:
         raise ValueError(f"header marker {header['marker']:#06x} is not {HEADER_MARKER:#06x}")
     if header["destination"] != instance_id:
         raise ValueError(f"point is for instance {header['destination']}, not {instance_id}")
-    _, _, _, _, estimates = run_point(header_word, data_words, kernel_table, ntaps, half_up)
+    _, _, _, _, estimates = run_point(header_word, data_words, kernel_table, ntaps, ties)
     return result_words(instance_id, header["tag"], pick(estimates[-1], threshold))
 
 

@@ -49,12 +49,16 @@ def test_rne_off_the_tie():
     assert model.rne(0, 7) == 0
 
 
-def test_rne_half_up_rounds_ties_up():
-    assert model.rne(5, 1, half_up=True) == 3
-    assert model.rne(7, 1, half_up=True) == 4
-    assert model.rne(0x28, 4, half_up=True) == 3
-    assert model.rne(0x27, 4, half_up=True) == 2
-    assert model.rne(0x29, 4, half_up=True) == 3
+def test_rne_forced_ties():
+    assert model.rne(5, 1, "up") == 3
+    assert model.rne(7, 1, "up") == 4
+    assert model.rne(0x28, 4, "up") == 3
+    assert model.rne(0x27, 4, "up") == 2
+    assert model.rne(0x29, 4, "up") == 3
+    assert model.rne(5, 1, "down") == 2
+    assert model.rne(7, 1, "down") == 3
+    assert model.rne(0x38, 4, "down") == 3
+    assert model.rne(0x29, 4, "down") == 3
 
 
 def test_sat16():
@@ -486,6 +490,7 @@ def test_dump_command(tmp_path):
 
 CASES_DIR = MODEL_DIR.parent / "tests" / "cases"
 CASE_NAMES = ["workload", "coates", "picker", "zero_ratio", "saturate"]
+POINT_LIMITS = {"workload": 12, "coates": 14}
 
 
 @pytest.mark.parametrize("name", CASE_NAMES)
@@ -495,7 +500,7 @@ def test_committed_results_match_model(name):
     instance_id, threshold, count, ntaps = model.read_hex(CASES_DIR / f"{name}.config.hex")
     points = model.read_points(CASES_DIR / f"{name}.points.hex")
     results = model.read_hex(CASES_DIR / f"{name}.results.hex")
-    assert len(points) == count <= (12 if name in ("workload", "coates") else 8)
+    assert len(points) == count <= POINT_LIMITS.get(name, 8)
     assert len(results) == 5 * count
     for index, (header, data) in enumerate(points):
         words = model.process_point(header, data, table, instance_id, threshold, ntaps)

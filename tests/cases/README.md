@@ -30,7 +30,7 @@ files, and the testbench makes its own.
 | Case | ID | THRESHOLD | Points | Content |
 | --- | --- | --- | --- | --- |
 | workload | 5 | 0x0040 | 12 | ambient counts and one to four returns through the point's kernel, first-photon statistics, 2,000 to 60,000 shots, pile-up in the strong returns |
-| coates | 2 | 0x0020 | 12 | count equal to the survivors, S reaching 0, counts past N, N of 0 and 3, empty histogram, single bins at 0 and 1,023, the ratio rounding to 0 and to 1, the product saturating, N of 200,000 with S above 2^16 in every bin, exact ties at an even and an odd bin in the last RL update, the Coates ratio, the N x L product and the RL ratio |
+| coates | 2 | 0x0020 | 14 | count equal to the survivors, S reaching 0, counts past N, N of 0 and 3, empty histogram, single bins at 0 and 1,023, the ratio rounding to 0 and to 1, the product saturating, N of 200,000 with S above 2^16 in every bin, exact ties at an even and an odd bin, with an even and with an odd quotient, at the Coates ratio, the N x L product, the forward convolution, the RL ratio, the correlation and the update |
 | picker | 6 | 0x0030 | 8 | plateaus, saturated plateaus, staircases, maxima at bins 0 and 1,023, ties, more than four maxima, maxima equal to THRESHOLD |
 | zero_ratio | 1 | 0x0008 | 8 | single counts of corrected value 1.0 through kernel 0 and others, at both ends and in pairs |
 | saturate | 7 | 0x0000 | 6 | corrected values, f, q, c and the estimate all reaching 65,535 |
@@ -38,6 +38,11 @@ files, and the testbench makes its own.
 The picker points use the narrow kernel with small counts at N = 4,096, for which the eight
 iterations leave the estimate equal to the corrected histogram, so the maxima are those of the
 counts.
+
+The coates case carries the rounding ties. The generator replays it with the ties of one of those
+six stages, in one lane, rounded up and then down instead of to even, and stops with an error if no
+reported echo changes. A tie with an even quotient only shows rounding up, and one with an odd
+quotient only shows rounding down, so each stage needs both kinds.
 
 Kernels 0 to 5 are fixed: {128, 64, 32, 24, 4, 4, 0, 0}, the narrow {255, 1, 0, ...}, the flat 32 x 8,
 two kernels whose taps sum far above 256 (255 x 8, and 1 followed by seven 255) for the saturate
