@@ -25,6 +25,7 @@ Run  Stage reached         Netlist        WNS (ps)  TNS (ps)     Hold    Overflo
 15   closing ECO           run 14         --        --           -0.3    --        0       --          --
 16   second ECO            run 15         +35.4     0            +4.3    --        0       9,383       71,113
 17   clean rebuild (make)  frozen RTL     --        --           --      0         0       --          --
+18   sign-off, second draw run 16         +35.4     0            +4.3    --        0       9,383       --
 ===  ====================  =============  ========  ===========  ======  ========  ======  ==========  =======
 
 Area is the design area with the macros (4,575 um2); cells include 3,081 taps and the seven
@@ -216,3 +217,52 @@ in this run, with the sign-off run of run 16 sharing the machine for part of it:
 
 The sign-off command and the project's checks were not run in the clone: they ran on the main
 build, whose files the clone reproduced as above.
+
+Run 18: second draw and the early views
+---------------------------------------
+
+``signoff run signoff/tench_rld.toml --seed 1`` on run 16's final database, so that the mutants and
+the DRC windows are drawn afresh. The deck ran on 57 other windows of the die's 285 and found no
+violation in the judged rules. Every group passed but faults, whose two Liberty and abutment
+entries found their check failing on the clean copy as well. The run had started from the
+configuration of commit f3df99a, and check_liberty and check_abutment changed under it (commit
+9fc2006) to read the early views, which that configuration's copies did not carry::
+
+    error late_view_output: the command fails without the fault: check_liberty: FAIL
+    error late_chain_setup: the command fails without the fault: check_abutment: FAIL
+
+A faults-only run (``--only faults``) on the same database with the configuration of commit 8b78cad
+then passed 9 of 9, the new entry late_early_view_output among them: it moves res_out_valid's
+early FF arc by 15 ps and check_liberty prints ``FAIL res_out_valid output_min``.
+
+The draw left four survivors, and mutants still passed (27 of 30, 19 of 20)::
+
+    survivor 7 (all): rtl/tench_rl_update.sv:29: bit 10 of the update's sum stuck at 1
+    survivor 9 (all): rtl/tench_reciprocal.sv:25: bit 4 of the leading-one position stuck at 0
+    survivor 15 (all): rtl/tench_clock_gate.sv:9: u_gate_rl.enable stuck at 1
+    survivor 109 (control): rtl/tench_axi.sv:229: read_wait dropped while a table read waits
+
+Bit 10 of the sum only feeds the round-half-to-even tie at bit 12, and no vector had an exact tie
+near a reported echo. Bit 4 of the leading one matters only for a survivor count of 65,536 or
+more, and the only such point had 2^24 - 1 shots, where every corrected bin is zero or saturated.
+The table read that waits for the port was never met by a kernel commit. Commit 490d260 adds a
+coates point of 200,000 shots with mid-range corrected bins, a coates point whose last update of
+both reported echoes is an exact tie, and seven table reads taken 0 to 6 aclk cycles after a
+kernel commit, with the AXI checker holding the readies low while an access is outstanding. The
+bench then catches 29 of 30 and 20 of 20 in this draw, and 28 of 30 and 20 of 20 in the default
+one, at the same coverage. Survivor 15, like survivor 30 of the default draw, only keeps the RL
+clock running in idle: the extra edges move nothing that reaches a port, and sign-off's bench may
+not look inside the block, so only the row bench (scripts/row_sim.sh), which counts the gated
+clock's edges in idle, catches that kind.
+
+Replaying the vectors through the model with round half up in place of round half to even, one
+rounding point and one lane at a time, showed three points that no vector distinguished: the
+Coates ratio, the Coates N x L product and the RL ratio. Commit d3aae1d adds two coates points
+with exact ties there in both lanes, and each of the six tie paths forced to half up in a copy of
+the RTL then fails the bench. Those ties have an even quotient, so a tie held at zero (round half
+down) still passed at five of the six paths. Commit f058e29 adds two points with odd-quotient
+ties, which also cover the forward convolution, the correlation and the update, and the
+generator asserts both directions at all six stages in both lanes. Each of the 24 variants (six
+stages, two lanes, up and down) forced in a copy of the RTL now fails the bench; eleven of them
+passed the earlier vectors. The rounding inside the reciprocal and the log interpolation is not
+in the model's switch, so ties there are not checked.
