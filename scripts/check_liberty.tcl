@@ -150,6 +150,7 @@ if {![info exists ::env(LIBERTY_SESSION)]} {
 lassign [split $::env(LIBERTY_SESSION) /] side corner
 source flow/tench_rld/setup.tcl
 source flow/lib/kit.tcl
+source scripts/clock_constraints.tcl
 dict set corner_lists typical TC_NLDM_LIB_FILES_T
 set corners [list [dict get {SS slow TT typical FF fast} $corner]]
 kit_read_liberty
@@ -161,23 +162,7 @@ if {$side eq "flat"} {
     kit_settings
     read_spef [string map [list CORNER $corner] $spef_pattern]
 
-    # The SDC's clocks and case analysis, without its port budgets, uncertainty and derates
-    set stream [open $sdc]
-    set text [string map [list "\\\n" " "] [read $stream]]
-    close $stream
-    set kept {}
-    foreach line [split $text "\n"] {
-        set command [lindex [regexp -inline {^\s*(\S+)} $line] 1]
-        if {$command in {set_input_delay set_output_delay set_driving_cell set_load set_input_transition
-                set_clock_uncertainty set_timing_derate} || [string match *at_mean_arrival* $line]} continue
-        lappend kept $line
-    }
-    set clocks_sdc $build/${side}_${corner}_clocks.sdc
-    set stream [open $clocks_sdc w]
-    puts $stream [join $kept "\n"]
-    close $stream
-    set ::SCAN_EN 0
-    read_sdc $clocks_sdc
+    read_clock_constraints $sdc $build/${side}_${corner}_clocks.sdc
 } else {
     # The late view times setup and the latest outputs, the early view hold and the earliest outputs
     set view [string map [list CORNER $corner] $view_pattern]

@@ -16,6 +16,7 @@ set loads_ff {s_axi_* 8 * 4}
 
 source flow/tench_rld/setup.tcl
 source flow/lib/kit.tcl
+source scripts/clock_constraints.tcl
 dict set corner_lists typical TC_NLDM_LIB_FILES_T
 set corners [list [dict get {SS slow TT typical FF fast} $corner]]
 kit_read_liberty
@@ -24,24 +25,7 @@ read_db $database
 kit_settings
 read_spef $spef
 
-# Clocks and case analysis of the SDC, without its budgets, uncertainty and derates
-set stream [open $sdc]
-set text [string map [list "\\\n" " "] [read $stream]]
-close $stream
-set kept {}
-foreach line [split $text "\n"] {
-    set command [lindex [regexp -inline {^\s*(\S+)} $line] 1]
-    if {$command in {set_input_delay set_output_delay set_driving_cell set_load set_input_transition
-            set_clock_uncertainty set_timing_derate} || [string match *at_mean_arrival* $line]} continue
-    lappend kept $line
-}
-file mkdir $build
-set clocks_sdc $build/output_paths_${corner}_clocks.sdc
-set stream [open $clocks_sdc w]
-puts $stream [join $kept "\n"]
-close $stream
-set ::SCAN_EN 0
-read_sdc $clocks_sdc
+read_clock_constraints $sdc $build/output_paths_${corner}_clocks.sdc
 
 foreach port [all_outputs] {
     foreach {pattern load} $loads_ff {
