@@ -264,8 +264,6 @@ FF).
 Open items
 ----------
 
-The project status lists one open target, the earliest clock-to-output times of the Liberty views.
-The early views above answer it, and check_liberty with them passes on run 16, but the status
-still records the earlier check, which did not judge those times. The release sign-off
-(``signoff run --release``, or ``make signoff SIGNOFF_ARGS=--release``) has not been run, so the
-release is pending until that run is recorded.
+Release 1.0 is not yet signed off: the release sign-off of the current commit has still to run
+(see the release notes, Status). The views and figures above are those of the signed-off run 16
+database, which a clean rebuild (run 19) reproduced byte for byte.

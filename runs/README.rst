@@ -26,6 +26,7 @@ Run  Stage reached         Netlist        WNS (ps)  TNS (ps)     Hold    Overflo
 16   second ECO            run 15         +35.4     0            +4.3    --        0       9,383       71,113
 17   clean rebuild (make)  frozen RTL     --        --           --      0         0       --          --
 18   sign-off, second draw run 16         +35.4     0            +4.3    --        0       9,383       --
+19   clean make signoff    commit 8b78cad +35.4     0            +4.3    0         0       9,383       71,113
 ===  ====================  =============  ========  ===========  ======  ========  ======  ==========  =======
 
 Area is the design area with the macros (4,575 um2); cells include 3,081 taps and the seven
@@ -266,3 +267,58 @@ generator asserts both directions at all six stages in both lanes. Each of the 2
 stages, two lanes, up and down) forced in a copy of the RTL now fails the bench; eleven of them
 passed the earlier vectors. The rounding inside the reciprocal and the log interpolation is not
 in the model's switch, so ties there are not checked.
+
+Run 19: one clean make signoff, with the release bars
+-----------------------------------------------------
+
+A fresh clone of commit 8b78cad, with its build folder a link to an empty folder, ran one command,
+``make signoff SIGNOFF_ARGS=--release``, starting at 02:26:47. It rebuilt tench_rld to GDS,
+both ECO rounds included, wrote the views and ran the shift simulation, then ran ``signoff run
+signoff/tench_rld.toml -j 8 --release`` (both modes, every group, the release bars) beside the
+project's checks. At this record's commit the build had ended (4 h 13 min), every project check
+and the shift simulation had passed, and the sign-off command had printed 27 groups PASS and 5
+not applicable (lock, since the clone has no ../shared/lock; rebuilt, frozen, antenna, levels),
+with its faults group still running. Its verdict line is not in this record.
+
+Every database (3_1_global_place to 6_final), the final netlist and DEF, the six Liberty views, the
+LEF and the view netlist are byte for byte equal to run 16's as rebuilt and extended in the main
+build, and the SPEF and both SDC files differ only in the dates in their headers. Detailed routing
+went through the same violation counts as run 17 (10,491, 1,011, 380, 6, 0). So run 16's figures
+stand, and the record was not written again.
+
+=============  ===========  =============================================
+Stage          Seconds      Note
+=============  ===========  =============================================
+synth          95
+floorplan      37
+global_place   691
+place          152
+cts (4 steps)  390          trunk 26, gated 142, hold 80, shift 142
+global_route   418
+route          4,210        8 threads, peak about 22 GB
+eco            3,922        closing ECO with its reroute
+eco_spef       52
+eco_second     3,810        second round with its reroute
+final          70
+views          330          SS, TT, FF and shift side by side
+shift_sim      344          beside the views
+build total    15,201       4 h 13 min
+sign-off       --           27 groups passed by 07:30, faults running
+=============  ===========  =============================================
+
+The project's checks, each from its own log (build/tench_rld/logs/signoff_checks.log in the clone):
+
+    check_floorplan: all 10 checks pass (99 pin pairs; chains of 888 and 887)
+    check_clock_tree: pass (clk 244.1 to 297.9 ps, skew 53.8; aclk 313.2 to 326.0 ps, skew 12.8)
+    check_vt_mix: pass, SLVT 0.14% of 71113 logic cells, limit 32%
+    check_power_ratio: pass, idle 1.968 mW is 13.5% of full load 14.580 mW, limit 15%
+    four_state_sim: pass (XCHECK PASS 400 cycles after a 16-cycle reset)
+    row_sim: PASS
+    check_liberty: pass, every view within 10.0 ps of the block (620 arcs a corner)
+    check_abutment: pass (setup 229.2 ps at SS, hold 74.7 ps at FF with the early view)
+    shift_sim: SHIFT PASS 7116 bits checked over 1776 cycles
+
+Since commit 8b78cad the testbench's vectors and checks have grown (run 18) and check_liberty
+shares a proc with report_output_paths. Sign-off's bench, coverage and mutants groups passed on
+those in both draws, and check_liberty gave the same figures, but this run did not read them, so
+a second clean run of the current commit is still needed for the release.

@@ -10,21 +10,26 @@ AXI4-Lite slave loads the kernel table. The chip abuts eight copies west to east
 
 ## Status
 
-The block is **signed off**: `signoff run signoff/tench_rld.toml` on run 16's final database, both
-modes, every group, printed SIGNOFF PASS (29 passed; not applicable: frozen, antenna, rebuilt,
-levels, record), and the project's own checks on it all pass. One target is still open: the
-Liberty views' earliest clock-to-output times (see the table). `signoff run --release` has not
-been run.
+Release 1.0 is **not signed off** yet. Run 16's final database is signed off (SIGNOFF PASS, run
+16), and run 19, one clean `make signoff SIGNOFF_ARGS=--release` of commit 8b78cad, rebuilt it byte
+for byte. In run 19 every project check passed and the sign-off command printed 27 groups PASS
+and 5 not applicable, but its faults group was still running when this status was written, so
+its verdict is not recorded here. The Liberty views' earliest clock-to-output, open before, now
+passes: each corner has an early view for min analysis, and check_liberty judges every arc.
+
 The RTL is frozen and the outline fixed (plan, "Floorplan"). The block is routed to GDS with no
-router violation. Run 16 is run 14's routed block after two scripted ECO rounds
+router violation. Its final database is run 14's routed block after two scripted ECO rounds
 (flow/tench_rld/eco_close.tcl, flow/tench_rld/eco_second.tcl): hold at FF, the clock leaves that
 sat far from their sinks, and a port buffer and a repeater on scan_mode. Sign-off reads the block
 flat; flat timing across a hierarchy does not apply, since the block is one level.
 
-The figures below come from run 16's database and the whole sign-off runs on it (runs/README.rst,
-runs/signoff.rst), with the scripts of commit 356ea8c. The synthesised netlist is run 9's, which a
-rebuild from a clean checkout reproduced byte for byte (run 17) and which sign-off's rtl
-check proves equal to the frozen RTL.
+The figures below come from run 16's database and its sign-off (runs/signoff.rst), which run 19
+rebuilt byte for byte from commit 8b78cad in an empty build folder (runs/README.rst); check_liberty
+and check_abutment figures are run 19's. Since that commit the testbench's vectors and checks have
+grown (commits 490d260, d3aae1d, f058e29) and check_liberty shares one proc with a new report
+script (7be9190). Sign-off's bench, coverage and mutants groups passed on those in both draws,
+and check_liberty gave the same figures, but no whole sign-off has run on them. Release 1.0
+needs one more clean `make signoff SIGNOFF_ARGS=--release` of the current commit.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
@@ -39,7 +44,7 @@ check proves equal to the frozen RTL.
 | Signal layers | M1 to M7 | M2 to M7 used | sign-off routing, run 16 |
 | Routing and DRC | clean | 0 router violations; sign-off routing, DRC and LVS pass | sign-off, run 16 |
 | East pins at their west partners' offsets | exact | 99 of 99 pairs | check_floorplan, run 16 |
-| Chain hops between abutting copies | met | setup +229.2 ps (SS), hold +82.0 ps (FF) | check_abutment, run 16 views |
+| Chain hops between abutting copies | met | setup +229.2 ps (SS), hold +74.7 ps (FF, early view) | check_abutment, run 19 |
 | Scan | full scan, eight chains | 7,100 SDFH flops, chains of 887 and 888; shift simulation of 7,116 bits passes | check_floorplan, shift_sim, run 16 |
 | Clock insertion delay (clk, aclk) | 350 ps, 420 ps | 297.9 ps, 326.0 ps at SS | check_clock_tree, run 16 |
 | Clock skew (clk, aclk) | 80 ps | 53.8 ps, 12.8 ps at SS | check_clock_tree, run 16 |
@@ -48,22 +53,25 @@ check proves equal to the frozen RTL.
 | SLVT share | at most 32% | 0.14% | check_vt_mix, run 16 |
 | Idle over full-load cell power | at most 15% | 13.5% (1.968 of 14.580 mW) | check_power_ratio, run 16 |
 | Static IR drop per rail | 3% | 0.54% (VDD), 0.34% (VSS), fed over the 13 M7 pin shapes of each | sign-off ir, run 16 |
-| Liberty models SS, TT, FF | within 10 ps | 476 arcs a corner: setup, hold and latest output within 1 ps; earliest output up to 21.0 ps later in the view (SS; 10.6 ps at FF), since a model's one table per output edge holds the latest path; not judged by the check: **open** | check_liberty, run 16 |
+| Liberty models SS, TT, FF | within 10 ps | 620 arcs a corner, each within 1 ps: setup and hold, latest output (late views) and earliest output (early views), worst +0.8 ps (earliest output, SS) | check_liberty, run 19 |
 | Four-state outputs after reset | none unknown | none in 400 cycles | four_state_sim |
 | Planned size | about 50,000 cells | 65,590 placed cells besides taps; plan corrected to 66,000 | run 9 |
 
 The testbench passes all eleven runs on the RTL, and the row bench (scripts/row_sim.sh) passes with
 three chained instances. Coverage is 99.7% of lines and 99.4% of branches. Mutants: 28 of 30 and 20
-of 20 control mutants are caught. Survivor 28 changes nothing observable (a PDR proof of the picker
-against it holds); survivor 30 only keeps the RL clock running in idle, which no port shows, and
-the row bench catches it but sign-off's bench does not. The leakage step (eco_leakage.tcl) is
-written but has run only on a global-routed stand-in, so it is not in the chain to final.
+of 20 control mutants are caught in the default draw, and 29 of 30 and 20 of 20 in the second
+draw (--seed 1, run 18, with the vectors added after it). Survivor 28 changes nothing observable (a
+PDR proof of the picker against it holds). Survivor 30 of the default draw and survivor 15 of the
+second only keep the RL clock running in idle. No port shows that, and sign-off's bench may not
+look inside the block, so the design's own bench cannot catch them; the row bench, which counts
+the gated clock's edges in idle, does. The bench's vectors now hit exact ties, with even and odd
+quotients, at every rounding point of the model in both lanes. Ties inside the reciprocal and the
+log interpolation are not targeted.
 
-`make signoff` has not run as one command from a clean checkout. A fresh clone of commit 356ea8c
-ran `make handoff shift_sim` into an empty build folder (run 17): every database, the netlists, the
-DEF, the LEF and the three Liberty views came out byte for byte equal to those that the signed-off
-run read, and the GDS, SPEF and SDC equal but for the dates in their headers (runs/README.rst).
-The sign-off command and the project's checks ran on the main build.
+Known weaknesses of the checks: sign-off's DRC samples 57 of the die's 285 windows a draw (two
+draws so far, both clean in the judged rules), and ASAP7 has no LVS deck, so LVS traces metal to
+the cells' pins without extracting devices. The SRAMs are empty cells in the GDS with typical
+timing views only. Idle power of the whole block, SRAMs included, is not measured.
 
 ## Layout of the repository
 
@@ -78,7 +86,7 @@ The sign-off command and the project's checks ran on the main build.
 | flow/ | Tcl flow library (flow/lib) and the block's stage scripts (flow/tench_rld) |
 | scripts/ | the project's own checks and the layout renderer |
 | signoff/ | sign-off configuration, the specification's limits and the pending list |
-| doc/ | specification, interface, integration notes and design review (reStructuredText) |
+| doc/ | specification, interface, integration notes, design review and release notes (reStructuredText) |
 | runs/ | run table, run records, report excerpts and layout pictures |
 
 ## Tools
@@ -99,6 +107,7 @@ the floorplan check.
 when the content of its inputs changes): synthesis, floorplan, placement, the clock tree in four
 steps, global and detailed routing, the two ECO rounds (eco, eco_spef, eco_second), the final
 database and GDS, the views (one corner a session) and the shift simulation. OpenROAD runs at 8
-threads, and at that count a rebuild repeats the databases byte for byte (run 17). `make signoff`
-runs the whole sign-off and the project's own checks on the result; a full rebuild takes about five
-hours on this machine's 15 cores, most of it in the three detailed routes.
+threads, and at that count a rebuild repeats the databases byte for byte (runs 17 and 19). `make
+signoff` runs the whole sign-off and the project's own checks on the result, side by side, and
+`make signoff SIGNOFF_ARGS=--release` applies the release bars. In run 19 the build took 4 h 13 min on 15 cores, most
+of it in the three detailed routes (route 70 min, each ECO round about 65).
