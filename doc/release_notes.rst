@@ -55,8 +55,8 @@ Status
 ------
 
 Release 1.0 is not yet signed off. Run 19, one clean ``make signoff SIGNOFF_ARGS=--release`` of
-commit 8b78cad, rebuilt run 16's signed-off database byte for byte and passed every project
-check; the timing, power and IR figures below are run 16's sign-off of that database. The
+commit 8b78cad, rebuilt run 16's database byte for byte, printed SIGNOFF PASS under the release
+bars and passed every project check; the figures below are that run's, equal to run 16's. The
 testbench's vectors and checks have grown since that commit (run 18), so the release needs one
 more clean run of the current commit, and these notes name that run once it has passed.
 
@@ -64,7 +64,7 @@ Targets
 -------
 
 =========================================  ==============  ==================================================
-Target                                     Limit           Runs 16 and 19
+Target                                     Limit           Run 19
 =========================================  ==============  ==================================================
 Core clock at SS, 5% OCV, 30 ps            1.0 GHz         setup +35.4 ps, every mode and corner
 uncertainty

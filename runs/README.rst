@@ -275,10 +275,14 @@ A fresh clone of commit 8b78cad, with its build folder a link to an empty folder
 ``make signoff SIGNOFF_ARGS=--release``, starting at 02:26:47. It rebuilt tench_rld to GDS,
 both ECO rounds included, wrote the views and ran the shift simulation, then ran ``signoff run
 signoff/tench_rld.toml -j 8 --release`` (both modes, every group, the release bars) beside the
-project's checks. At this record's commit the build had ended (4 h 13 min), every project check
-and the shift simulation had passed, and the sign-off command had printed 27 groups PASS and 5
-not applicable (lock, since the clone has no ../shared/lock; rebuilt, frozen, antenna, levels),
-with its faults group still running. Its verdict line is not in this record.
+project's checks. It ended at 07:35:33 with exit status 0::
+
+    signoff-checks: 0 failed
+    SIGNOFF PASS tench_rld: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+lock is not applicable because the clone, outside the workspace, has no ../shared/lock; the main
+checkout's runs compare it and pass. faults passed 9 of 9 and record 21 of 21 (the figures equal
+runs/signoff.csv, so no --record run was needed). Excerpt: runs/excerpts/run19_make_signoff.txt.
 
 Every database (3_1_global_place to 6_final), the final netlist and DEF, the six Liberty views, the
 LEF and the view netlist are byte for byte equal to run 16's as rebuilt and extended in the main
@@ -303,7 +307,9 @@ final          70
 views          330          SS, TT, FF and shift side by side
 shift_sim      344          beside the views
 build total    15,201       4 h 13 min
-sign-off       --           27 groups passed by 07:30, faults running
+sign-off       4,289        --release, -j 8; faults 2,883 of it
+checks         2,016        beside the sign-off
+whole command  19,526       5 h 25 min
 =============  ===========  =============================================
 
 The project's checks, each from its own log (build/tench_rld/logs/signoff_checks.log in the clone):

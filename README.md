@@ -10,11 +10,11 @@ AXI4-Lite slave loads the kernel table. The chip abuts eight copies west to east
 
 ## Status
 
-Release 1.0 is **not signed off** yet. Run 16's final database is signed off (SIGNOFF PASS, run
-16), and run 19, one clean `make signoff SIGNOFF_ARGS=--release` of commit 8b78cad, rebuilt it byte
-for byte. In run 19 every project check passed and the sign-off command printed 27 groups PASS
-and 5 not applicable, but its faults group was still running when this status was written, so
-its verdict is not recorded here. The Liberty views' earliest clock-to-output, open before, now
+The block is **signed off** at commit 8b78cad: run 19, one `make signoff SIGNOFF_ARGS=--release`
+in a fresh clone into an empty build folder, rebuilt run 16's database byte for byte and printed
+SIGNOFF PASS under the release bars (29 passed; not applicable: lock, frozen, antenna, rebuilt,
+levels), with every project check passing. Release 1.0 is **not signed off** yet, because the
+testbench grew after that commit (below). The Liberty views' earliest clock-to-output, open before, now
 passes: each corner has an early view for min analysis, and check_liberty judges every arc.
 
 The RTL is frozen and the outline fixed (plan, "Floorplan"). The block is routed to GDS with no
