@@ -264,6 +264,13 @@ FF).
 Open items
 ----------
 
-Release 1.0 is not yet signed off: the release sign-off of the current commit has still to run
-(see the release notes, Status). The views and figures above are those of the signed-off run 16
-database, which a clean rebuild (run 19) reproduced byte for byte.
+Release 1.0 is signed off (release notes, Status). The views and figures above are those of its
+release run, run 20, whose database is byte for byte that of run 16.
+
+Three limits of the views remain. The SRAMs are empty cells in the GDS with typical timing views
+only, so the block times their cells with a derate of 10% in place of 5%, and their power is an
+estimate. ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins without
+extracting devices. Sign-off's DRC judges 57 of the die's 285 windows a draw, and two draws (114
+windows) found no violation in the judged rules, so the chip's full-die DRC is the first to see
+the remaining windows.
+

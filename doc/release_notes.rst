@@ -54,17 +54,18 @@ GDS, SPEF and SDC differ only in the dates in their headers.
 Status
 ------
 
-Release 1.0 is not yet signed off. Run 19, one clean ``make signoff SIGNOFF_ARGS=--release`` of
-commit 8b78cad, rebuilt run 16's database byte for byte, printed SIGNOFF PASS under the release
-bars and passed every project check; the figures below are that run's, equal to run 16's. The
-testbench's vectors and checks have grown since that commit (run 18), so the release needs one
-more clean run of the current commit, and these notes name that run once it has passed.
+Release 1.0 is signed off at commit 1851640. Its release run, run 20 of the run records, was one
+clean ``make signoff SIGNOFF_ARGS=--release`` of that commit in a fresh clone, into an empty build
+folder. It rebuilt the block to GDS, wrote every view above, printed SIGNOFF PASS under the release
+bars (30 passed; not applicable: frozen, antenna, rebuilt, levels), and passed every project
+check. The figures below are that run's. Its databases and Liberty views are byte for byte those
+of runs 16 and 19.
 
 Targets
 -------
 
 =========================================  ==============  ==================================================
-Target                                     Limit           Run 19
+Target                                     Limit           Run 20
 =========================================  ==============  ==================================================
 Core clock at SS, 5% OCV, 30 ps            1.0 GHz         setup +35.4 ps, every mode and corner
 uncertainty

@@ -27,6 +27,7 @@ Run  Stage reached         Netlist        WNS (ps)  TNS (ps)     Hold    Overflo
 17   clean rebuild (make)  frozen RTL     --        --           --      0         0       --          --
 18   sign-off, second draw run 16         +35.4     0            +4.3    --        0       9,383       --
 19   clean make signoff    commit 8b78cad +35.4     0            +4.3    0         0       9,383       71,113
+20   release run           commit 1851640 +35.4     0            +4.3    0         0       9,383       71,113
 ===  ====================  =============  ========  ===========  ======  ========  ======  ==========  =======
 
 Area is the design area with the macros (4,575 um2); cells include 3,081 taps and the seven
@@ -286,7 +287,8 @@ runs/signoff.csv, so no --record run was needed). Excerpt: runs/excerpts/run19_m
 
 Every database (3_1_global_place to 6_final), the final netlist and DEF, the six Liberty views, the
 LEF and the view netlist are byte for byte equal to run 16's as rebuilt and extended in the main
-build, and the SPEF and both SDC files differ only in the dates in their headers. Detailed routing
+build, and the SPEF and both SDC files differ only in the dates in their headers (for the GDS, every record but the library's and
+the structures' date records is equal). Detailed routing
 went through the same violation counts as run 17 (10,491, 1,011, 380, 6, 0). So run 16's figures
 stand, and the record was not written again.
 
@@ -328,3 +330,61 @@ Since commit 8b78cad the testbench's vectors and checks have grown (run 18) and 
 shares a proc with report_output_paths. Sign-off's bench, coverage and mutants groups passed on
 those in both draws, and check_liberty gave the same figures, but this run did not read them, so
 a second clean run of the current commit is still needed for the release.
+
+Run 20: the release run
+-----------------------
+
+Run 20 is the release run of release 1.0. A fresh clone of commit 1851640, the last commit whose
+files the build and the checks read, with its build folder a link to an empty folder, ran one
+command, ``make signoff SIGNOFF_ARGS=--release``, from 07:59:48 to 12:49:26 with exit status 0.
+The clone sat beside the main checkout, so sign-off found the locked limits and compared them,
+where run 19's clone could not::
+
+    signoff-checks: 0 failed
+    SIGNOFF PASS tench_rld: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+lock passed 2 of 2, faults 9 of 9 and record 21 of 21. The bench, coverage and mutants groups
+read the vectors and checks added after commit 8b78cad. Mutants in the default draw were 28 of 30
+and 20 of 20, with the known survivors 28 and 30. Excerpt: runs/excerpts/run20_make_signoff.txt.
+
+Every database from 2_floorplan to 6_final, the final netlist, the six Liberty views, the LEF and
+the view netlist are byte for byte equal to run 19's. The GDS, the three SPEF files and both SDC
+files differ only in the dates in their headers (for the GDS, every record but the library's and
+the structures' date records is equal). Every sign-off figure and every project check
+figure equals run 19's (runs/signoff.csv holds them), so the record was not written again.
+
+=============  ===========  =============================================
+Stage          Seconds      Note
+=============  ===========  =============================================
+synth          132
+floorplan      35
+global_place   722
+place          172
+cts (4 steps)  426          trunk 28, gated 152, hold 93, shift 153
+global_route   397
+route          4,325        8 threads
+eco            3,284        closing ECO with its reroute
+eco_spef       35
+eco_second     3,498        second round with its reroute
+final          50
+views          363          SS, TT, FF and shift side by side
+shift_sim      357          beside the views
+sign-off       3,896        --release, -j 8; faults 2,413 of it
+checks         2,187        beside the sign-off
+whole command  17,378       4 h 50 min
+=============  ===========  =============================================
+
+The project's checks gave run 19's figures::
+
+    check_floorplan: all 10 checks pass (99 pin pairs; chains of 888 and 887)
+    check_clock_tree: pass (clk 244.1 to 297.9 ps, skew 53.8; aclk 313.2 to 326.0 ps, skew 12.8)
+    check_vt_mix: pass, SLVT 0.14% of 71113 logic cells, limit 32%
+    check_power_ratio: pass, idle 1.968 mW is 13.5% of full load 14.580 mW, limit 15%
+    four_state_sim: pass (XCHECK PASS 400 cycles after a 16-cycle reset)
+    row_sim: PASS
+    check_liberty: pass, 620 arcs a corner, worst +0.8 ps (earliest output, SS)
+    check_abutment: pass (setup 229.2 ps at SS, hold 74.7 ps at FF with the early view)
+    shift_sim: SHIFT PASS 7116 bits checked over 1776 cycles
+
+Sign-off's DRC ran on 57 of the die's 285 windows in the default draw and found no violation in
+the judged rules. No group was left out or waived.

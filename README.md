@@ -10,12 +10,12 @@ AXI4-Lite slave loads the kernel table. The chip abuts eight copies west to east
 
 ## Status
 
-The block is **signed off** at commit 8b78cad: run 19, one `make signoff SIGNOFF_ARGS=--release`
-in a fresh clone into an empty build folder, rebuilt run 16's database byte for byte and printed
-SIGNOFF PASS under the release bars (29 passed; not applicable: lock, frozen, antenna, rebuilt,
-levels), with every project check passing. Release 1.0 is **not signed off** yet, because the
-testbench grew after that commit (below). The Liberty views' earliest clock-to-output, open before, now
-passes: each corner has an early view for min analysis, and check_liberty judges every arc.
+Release 1.0 is **signed off** at commit 1851640. Its release run (run 20 in runs/README.rst) was
+one `make signoff SIGNOFF_ARGS=--release` in a fresh clone of that commit, into an empty build
+folder. It rebuilt the block to GDS with both ECO rounds, wrote every view, and printed SIGNOFF
+PASS under the release bars (30 passed; not applicable: frozen, antenna, rebuilt, levels), with
+every project check passing. Later commits add run records, documents and proof scripts, and
+change no RTL, testbench, test vector, constraint, flow script, check or sign-off configuration. The release notes are in doc/release_notes.rst.
 
 The RTL is frozen and the outline fixed (plan, "Floorplan"). The block is routed to GDS with no
 router violation. Its final database is run 14's routed block after two scripted ECO rounds
@@ -23,38 +23,34 @@ router violation. Its final database is run 14's routed block after two scripted
 sat far from their sinks, and a port buffer and a repeater on scan_mode. Sign-off reads the block
 flat; flat timing across a hierarchy does not apply, since the block is one level.
 
-The figures below come from run 16's database and its sign-off (runs/signoff.rst), which run 19
-rebuilt byte for byte from commit 8b78cad in an empty build folder (runs/README.rst); check_liberty
-and check_abutment figures are run 19's. Since that commit the testbench's vectors and checks have
-grown (commits 490d260, d3aae1d, f058e29) and check_liberty shares one proc with a new report
-script (7be9190). Sign-off's bench, coverage and mutants groups passed on those in both draws,
-and check_liberty gave the same figures, but no whole sign-off has run on them. Release 1.0
-needs one more clean `make signoff SIGNOFF_ARGS=--release` of the current commit.
+The figures below are the release run's. Its databases and views are byte for byte those of run
+16 (the GDS, SPEF and SDC apart from the dates in their headers), so the sign-off figures equal
+run 16's (runs/signoff.rst). Open items are listed under the table.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, OCV 5%, 30 ps uncertainty | 1.0 GHz | setup WNS +35.4 ps, every mode and corner | sign-off, run 16 |
-| Hold, every mode and corner | met | +4.3 ps (shift, FF); +5.6 ps (func, FF) | sign-off, run 16 |
-| AXI4-Lite clock, divided from clk | 500 MHz | met in the same run | sign-off, run 16 |
-| Point throughput | at most 5,000 cycles | 4,311 cycles | sign-off goals, bench |
-| Point latency at the rated rate | at most 6,000 cycles | 5,104 cycles | sign-off goals, bench |
-| Estimate pass | at most 28 cycles | 25 cycles | sign-off goals, bench |
-| Outline | 1.25 tall over wide | 1.2495 (144.774 x 180.900 um, 26,190 um2) | check_floorplan, run 16 |
-| Starting utilisation | 54% | 54.02% | check_floorplan, run 16 |
-| Signal layers | M1 to M7 | M2 to M7 used | sign-off routing, run 16 |
-| Routing and DRC | clean | 0 router violations; sign-off routing, DRC and LVS pass | sign-off, run 16 |
-| East pins at their west partners' offsets | exact | 99 of 99 pairs | check_floorplan, run 16 |
-| Chain hops between abutting copies | met | setup +229.2 ps (SS), hold +74.7 ps (FF, early view) | check_abutment, run 19 |
-| Scan | full scan, eight chains | 7,100 SDFH flops, chains of 887 and 888; shift simulation of 7,116 bits passes | check_floorplan, shift_sim, run 16 |
-| Clock insertion delay (clk, aclk) | 350 ps, 420 ps | 297.9 ps, 326.0 ps at SS | check_clock_tree, run 16 |
-| Clock skew (clk, aclk) | 80 ps | 53.8 ps, 12.8 ps at SS | check_clock_tree, run 16 |
-| Clock pin slew at TT | 60 ps | 54.9 ps | sign-off clocks, run 16 |
-| Data slew at every corner | 320 ps | 269 ps at SS | sign-off electrical, run 16 |
-| SLVT share | at most 32% | 0.14% | check_vt_mix, run 16 |
-| Idle over full-load cell power | at most 15% | 13.5% (1.968 of 14.580 mW) | check_power_ratio, run 16 |
-| Static IR drop per rail | 3% | 0.54% (VDD), 0.34% (VSS), fed over the 13 M7 pin shapes of each | sign-off ir, run 16 |
-| Liberty models SS, TT, FF | within 10 ps | 620 arcs a corner, each within 1 ps: setup and hold, latest output (late views) and earliest output (early views), worst +0.8 ps (earliest output, SS) | check_liberty, run 19 |
-| Four-state outputs after reset | none unknown | none in 400 cycles | four_state_sim |
+| Core clock at SS, OCV 5%, 30 ps uncertainty | 1.0 GHz | setup WNS +35.4 ps, every mode and corner | sign-off, run 20 |
+| Hold, every mode and corner | met | +4.3 ps (shift, FF); +5.6 ps (func, FF) | sign-off, run 20 |
+| AXI4-Lite clock, divided from clk | 500 MHz | met in the same run | sign-off, run 20 |
+| Point throughput | at most 5,000 cycles | 4,311 cycles | sign-off goals, bench, run 20 |
+| Point latency at the rated rate | at most 6,000 cycles | 5,104 cycles | sign-off goals, bench, run 20 |
+| Estimate pass | at most 28 cycles | 25 cycles | sign-off goals, bench, run 20 |
+| Outline | 1.25 tall over wide | 1.2495 (144.774 x 180.900 um, 26,190 um2) | check_floorplan, run 20 |
+| Starting utilisation | 54% | 54.02% | check_floorplan, run 20 |
+| Signal layers | M1 to M7 | M2 to M7 used | sign-off routing, run 20 |
+| Routing and DRC | clean | 0 router violations; sign-off routing, DRC and LVS pass | sign-off, run 20 |
+| East pins at their west partners' offsets | exact | 99 of 99 pairs | check_floorplan, run 20 |
+| Chain hops between abutting copies | met | setup +229.2 ps (SS), hold +74.7 ps (FF, early view) | check_abutment, run 20 |
+| Scan | full scan, eight chains | 7,100 SDFH flops, chains of 887 and 888; shift simulation of 7,116 bits passes | check_floorplan, shift_sim, run 20 |
+| Clock insertion delay (clk, aclk) | 350 ps, 420 ps | 297.9 ps, 326.0 ps at SS | check_clock_tree, run 20 |
+| Clock skew (clk, aclk) | 80 ps | 53.8 ps, 12.8 ps at SS | check_clock_tree, run 20 |
+| Clock pin slew at TT | 60 ps | 54.9 ps | sign-off clocks, run 20 |
+| Data slew at every corner | 320 ps | 269 ps at SS | sign-off electrical, run 20 |
+| SLVT share | at most 32% | 0.14% | check_vt_mix, run 20 |
+| Idle over full-load cell power | at most 15% | 13.5% (1.968 of 14.580 mW) | check_power_ratio, run 20 |
+| Static IR drop per rail | 3% | 0.54% (VDD), 0.34% (VSS), fed over the 13 M7 pin shapes of each | sign-off ir, run 20 |
+| Liberty models SS, TT, FF | within 10 ps | 620 arcs a corner, each within 1 ps: setup and hold, latest output (late views) and earliest output (early views), worst +0.8 ps (earliest output, SS) | check_liberty, run 20 |
+| Four-state outputs after reset | none unknown | none in 400 cycles | four_state_sim, run 20 |
 | Planned size | about 50,000 cells | 65,590 placed cells besides taps; plan corrected to 66,000 | run 9 |
 
 The testbench passes all eleven runs on the RTL, and the row bench (scripts/row_sim.sh) passes with
