@@ -95,5 +95,6 @@ wider derate and their power is an estimate. Sign-off's DRC samples 57 of the di
 draw, and two draws found no violation in the judged rules. ASAP7 has no LVS deck, so LVS traces
 metal and vias to the cells' pins without extracting devices. The three SPEF files are one
 extraction, since the platform has one set of RC rules. The RL engine's clock gate is checked in
-idle only by the row bench, because no port shows it. Idle power of the whole block, SRAMs
+idle only by the row bench, because no port shows it, and a proof that holding it open changes no
+output is undecided after 30 minutes (tests/proofs). Idle power of the whole block, SRAMs
 included, is not measured.

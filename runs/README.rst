@@ -388,3 +388,29 @@ The project's checks gave run 19's figures::
 
 Sign-off's DRC ran on 57 of the die's 285 windows in the default draw and found no violation in
 the judged rules. No group was left out or waived.
+
+Survivor proofs
+---------------
+
+The survivors that no test can reach were given proofs of their own (tests/proofs/run.sh, outside
+the sign-off chain), on the RTL of commit 1851640. Each builds a gold copy and a mutant copy,
+joins them in a miter and runs ABC, with 1,700 s for a proof's stages. A control mutant that the
+bench catches was run through each miter to see it fail.
+
+=======================================  ==============================================  =======
+Mutant                                   Verdict                                         Seconds
+=======================================  ==============================================  =======
+survivor 28, picker rise1 held at 1      proved (bounded search of 12 frames, then pdr)  131
+survivor 30, RL state[2] held at 1       undecided: lemmas proved, pdr at its limit       1,669
+seed 1 survivor 15, RL gate enable at 1  undecided, as survivor 30                        1,669
+control: picker rise1 held at 0          counterexample in frame 5 (echo_value)           2
+control: RL enable held at 0             counterexample in frame 2 (pkt_reserve, idle)    179
+=======================================  ==============================================  =======
+
+For the RL survivors the region on the gated clock (u_rl, u_picker and the gate) is cut out, and
+the SRAM read words are inputs shared by both copies. The lemma stages prove that each estimate
+write comes 25 RL clock edges after its read and that nothing is in flight while the engine is
+idle. The bounded search on the plain miter reached 23 frames with no difference, and pdr on the
+strengthened miter (6,332 latches, 94,372 AND nodes) stopped at its limit in frame 2. So survivors
+30 and 15 stay open, caught only by the row bench.
+

@@ -54,13 +54,16 @@ run 16's (runs/signoff.rst). Open items are listed under the table.
 | Planned size | about 50,000 cells | 65,590 placed cells besides taps; plan corrected to 66,000 | run 9 |
 
 The testbench passes all eleven runs on the RTL, and the row bench (scripts/row_sim.sh) passes with
-three chained instances. Coverage is 99.7% of lines and 99.4% of branches. Mutants: 28 of 30 and 20
+three chained instances. Coverage is 99.7% of lines and 99.4% of branches (run 20). Mutants: 28 of 30 and 20
 of 20 control mutants are caught in the default draw, and 29 of 30 and 20 of 20 in the second
-draw (--seed 1, run 18, with the vectors added after it). Survivor 28 changes nothing observable (a
-PDR proof of the picker against it holds). Survivor 30 of the default draw and survivor 15 of the
-second only keep the RL clock running in idle. No port shows that, and sign-off's bench may not
-look inside the block, so the design's own bench cannot catch them; the row bench, which counts
-the gated clock's edges in idle, does. The bench's vectors now hit exact ties, with even and odd
+draw (--seed 1, run 18, with the vectors added after it); run 20 gave the default draw's figures
+again. Survivor 28 changes nothing observable: a pdr proof of the picker against it holds
+(tests/proofs/run.sh). Survivor 30 of the default draw and survivor 15 of the second only keep the
+RL clock running in idle. No port shows that, and sign-off's bench may not look inside the block,
+so the design's own bench cannot catch them; the row bench, which counts the gated clock's edges in
+idle, does. Their equivalence proof is **undecided**: its lemmas prove and a bounded search of 23
+cycles finds no difference, but the final pdr stage does not finish within 30 minutes, so these two
+stay open. The bench's vectors now hit exact ties, with even and odd
 quotients, at every rounding point of the model in both lanes. Ties inside the reciprocal and the
 log interpolation are not targeted.
 
