@@ -5,30 +5,30 @@ Every run below is of the full-size block (NTAPS = 6 unless stated). Slack is at
 with 5% derates and 30 ps setup uncertainty, scan flops and clock gates in, and ideal clocks
 before the tree. A dash means the run did not reach that figure.
 
-===  ====================  =============  ========  ===========  ======  ========  ======  ==========  =======
-Run  Stage reached         Netlist        WNS (ps)  TNS (ps)     Hold    Overflow  DRC     Area (um2)  Cells
-===  ====================  =============  ========  ===========  ======  ========  ======  ==========  =======
-1    synthesis, NTAPS 8    first RTL      --        --           --      --        --      7,900       60,733
-2    synthesis, NTAPS 7    first RTL      --        --           --      --        --      7,549       58,059
-3    synthesis, NTAPS 6    first RTL      --        --           --      --        --      7,190       55,105
-4    global placement      first RTL      -1,264.5  -2,714,065   --      --        --      13,275      68,945
-5    synthesis only (STA)  first RTL      -386.3    -60,505      --      --        --      --          55,105
-6    global placement      pipelined RTL  +47.0     0            --      --        --      13,422      68,370
-7    placement             pipelined RTL  +49.4     0            --      --        --      13,444      68,661
-8    placement             pipelined RTL  +75.5     0            --      --        --      13,449      68,676
-9    placement             die at 1.25    +12.8     0            --      --        --      13,452      68,686
-10   clock tree            die at 1.25    +1.0      0            -123.3  --        --      --          --
-11   global route          die at 1.25    +0.2      0            +12.9   0         --      --          70,876
-12   detailed route, pass  die at 1.25    --        --           --      --        8,239   --          70,876
-13   detailed route        die at 1.25    +35.8     0            -2.6    0         0       --          70,876
-14   detailed route        scan_en tree   +40.0     0            +0.2    0         0       --          --
-15   closing ECO           run 14         --        --           -0.3    --        0       --          --
-16   second ECO            run 15         +35.4     0            +4.3    --        0       9,383       71,113
-17   clean rebuild (make)  frozen RTL     --        --           --      0         0       --          --
-18   sign-off, second draw run 16         +35.4     0            +4.3    --        0       9,383       --
-19   clean make signoff    commit 8b78cad +35.4     0            +4.3    0         0       9,383       71,113
-20   release run           commit 1851640 +35.4     0            +4.3    0         0       9,383       71,113
-===  ====================  =============  ========  ===========  ======  ========  ======  ==========  =======
+===  =====================  ==============  ========  ===========  ======  ========  ======  ==========  =======
+Run  Stage reached          Netlist         WNS (ps)  TNS (ps)     Hold    Overflow  DRC     Area (um2)  Cells
+===  =====================  ==============  ========  ===========  ======  ========  ======  ==========  =======
+1    synthesis, NTAPS 8     first RTL       --        --           --      --        --      7,900       60,733
+2    synthesis, NTAPS 7     first RTL       --        --           --      --        --      7,549       58,059
+3    synthesis, NTAPS 6     first RTL       --        --           --      --        --      7,190       55,105
+4    global placement       first RTL       -1,264.5  -2,714,065   --      --        --      13,275      68,945
+5    synthesis only (STA)   first RTL       -386.3    -60,505      --      --        --      --          55,105
+6    global placement       pipelined RTL   +47.0     0            --      --        --      13,422      68,370
+7    placement              pipelined RTL   +49.4     0            --      --        --      13,444      68,661
+8    placement              pipelined RTL   +75.5     0            --      --        --      13,449      68,676
+9    placement              die at 1.25     +12.8     0            --      --        --      13,452      68,686
+10   clock tree             die at 1.25     +1.0      0            -123.3  --        --      --          --
+11   global route           die at 1.25     +0.2      0            +12.9   0         --      --          70,876
+12   detailed route, pass   die at 1.25     --        --           --      --        8,239   --          70,876
+13   detailed route         die at 1.25     +35.8     0            -2.6    0         0       --          70,876
+14   detailed route         scan_en tree    +40.0     0            +0.2    0         0       --          --
+15   closing ECO            run 14          --        --           -0.3    --        0       --          --
+16   second ECO             run 15          +35.4     0            +4.3    --        0       9,383       71,113
+17   clean rebuild (make)   frozen RTL      --        --           --      0         0       --          --
+18   sign-off, second draw  run 16          +35.4     0            +4.3    --        0       9,383       --
+19   clean make signoff     commit 8b78cad  +35.4     0            +4.3    0         0       9,383       71,113
+20   release run            commit 1851640  +35.4     0            +4.3    0         0       9,383       71,113
+===  =====================  ==============  ========  ===========  ======  ========  ======  ==========  =======
 
 Area is the design area with the macros (4,575 um2); cells include 3,081 taps and the seven
 macros from run 4 on. The placed runs sit at 54% utilisation. Run 16's figures are sign-off's
