@@ -35,26 +35,27 @@ PLACE_INPUTS := $(BUILD_DIR)/3_1_global_place.odb $(SDC_FILE) $(LIB_TCL) $(SETUP
 
 # A stage runs when the hash of its inputs' contents (and of the tool's version) differs from
 # its stamp, so a rebuilt upstream file with the same content does not start it again.
-# $(1) stage, $(2) output, $(3) inputs, $(4) tool version command, $(5) command
+# $(1) stage, $(2) output, $(3) inputs, $(4) tool version command, $(5) command, $(6) the build folder
+# of its stamp, log and run time when it is not $(BUILD_DIR)
 define stage
-	@mkdir -p $(BUILD_DIR)/stamps $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	@mkdir -p $(or $(6),$(BUILD_DIR))/stamps $(or $(6),$(BUILD_DIR))/logs $(or $(6),$(BUILD_DIR))/reports
 	@for input in $(3); do \
 	  [ -f $$input ] || { echo "$(1): input $$input is missing"; exit 1; }; \
 	done
 	@hash=$$( { $(4); sha256sum $(3) | cut -d' ' -f1; } | sha256sum | cut -d' ' -f1 ); \
-	stamp=$(BUILD_DIR)/stamps/$(1).sha256; \
+	stamp=$(or $(6),$(BUILD_DIR))/stamps/$(1).sha256; \
 	if [ -f $(2) ] && [ "$$hash" = "$$(cat $$stamp 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged, $(2) kept"; \
 	else \
 	  rm -f $$stamp; \
-	  echo "$(1): running, log in $(BUILD_DIR)/logs/$(1).log"; \
+	  echo "$(1): running, log in $(or $(6),$(BUILD_DIR))/logs/$(1).log"; \
 	  start=$$(date +%s); \
-	  if ! $(5) > $(BUILD_DIR)/logs/$(1).log 2>&1; then \
-	    tail -n 25 $(BUILD_DIR)/logs/$(1).log; echo "$(1): FAILED"; exit 1; \
+	  if ! $(5) > $(or $(6),$(BUILD_DIR))/logs/$(1).log 2>&1; then \
+	    tail -n 25 $(or $(6),$(BUILD_DIR))/logs/$(1).log; echo "$(1): FAILED"; exit 1; \
 	  fi; \
 	  seconds=$$(( $$(date +%s) - start )); \
 	  echo "$(1): done in $$seconds s"; \
-	  echo "$(1) $$seconds" >> $(BUILD_DIR)/reports/runtime.txt; \
+	  echo "$(1) $$seconds" >> $(or $(6),$(BUILD_DIR))/reports/runtime.txt; \
 	  echo "$$hash" > $$stamp; \
 	fi
 endef
@@ -64,7 +65,7 @@ OPENROAD_VERSION := openroad -version
 
 .PHONY: all synth floorplan global_place place ci-place clean
 
-all: handoff
+all: handoff-1.0 shift_sim handoff leakage_shift_sim
 
 synth:
 	$(call stage,synth,$(BUILD_DIR)/1_synth.v,$(SYNTH_INPUTS),$(YOSYS_VERSION),$(YOSYS) -c $(FLOW_DIR)/synth.tcl)
@@ -144,12 +145,52 @@ views_shift: final
 shift_sim: final
 	$(call stage,shift_sim,$(BUILD_DIR)/shift_sim/sim.log,$(SHIFT_SIM_INPUTS),$(ICARUS_VERSION),scripts/shift_sim.sh)
 
+# Release 1.1: the leakage-recovery ECO on the released block, in a build folder of its own. It swaps LVT
+# cells to their RVT twins on the block's final database, with the block's SS parasitics, then writes its
+# own final database, GDS, netlist, views and shift simulation by the block's scripts.
+LEAKAGE_DIR := build/$(DESIGN)_leakage
+LEAKAGE_INPUTS := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/views/tench_rld_SS.spef $(BUILD_DIR)/views/tench_rld_FF.spef \
+  $(SDC_FILE) constraints/shift.sdc $(LIB_TCL) $(SETUP) $(FLOW_DIR)/eco_leakage.tcl
+LEAKAGE_FINAL_INPUTS := $(LEAKAGE_DIR)/5_leakage.odb $(BUILD_DIR)/reports/scan_chains.txt $(LIB_TCL) $(SETUP) \
+  $(FLOW_DIR)/final.tcl scripts/render_routed.py
+LEAKAGE_VIEWS_INPUTS := $(LEAKAGE_DIR)/6_final.odb $(LEAKAGE_DIR)/6_final.v $(SDC_FILE) $(LIB_TCL) $(SETUP) $(FLOW_DIR)/views.tcl
+LEAKAGE_SHIFT_SIM_INPUTS := $(LEAKAGE_DIR)/6_final.v $(BUILD_DIR)/reports/scan_chains.txt scripts/shift_sim.sh \
+  tb/tench_rld_shift_tb.sv tb/asap7_cells.sv models/fakeram_256x64.sv models/fakeram7_128x64.sv
+
+.PHONY: leakage_eco leakage_final leakage_views leakage_views_SS leakage_views_TT leakage_views_FF \
+  leakage_views_shift leakage_shift_sim leakage
+
+leakage_eco: views_SS views_FF
+	$(call stage,leakage_eco,$(LEAKAGE_DIR)/5_leakage.odb,$(LEAKAGE_INPUTS),$(OPENROAD_VERSION),BUILD_DIR=$(LEAKAGE_DIR) LEAKAGE_BLOCK_DIR=$(BUILD_DIR) $(OPENROAD) $(FLOW_DIR)/eco_leakage.tcl,$(LEAKAGE_DIR))
+
+# The scan chains are the block's: the ECO changes no connection
+leakage_final: leakage_eco
+	$(call stage,leakage_final,$(LEAKAGE_DIR)/6_final.gds,$(LEAKAGE_FINAL_INPUTS),$(OPENROAD_VERSION),BUILD_DIR=$(LEAKAGE_DIR) FINAL_SOURCE=$(LEAKAGE_DIR)/5_leakage.odb $(OPENROAD) $(FLOW_DIR)/final.tcl,$(LEAKAGE_DIR))
+	@cmp -s $(BUILD_DIR)/reports/scan_chains.txt $(LEAKAGE_DIR)/reports/scan_chains.txt || \
+	  cp $(BUILD_DIR)/reports/scan_chains.txt $(LEAKAGE_DIR)/reports/scan_chains.txt
+
+leakage_views: leakage_views_SS leakage_views_TT leakage_views_FF leakage_views_shift
+
+leakage_views_SS leakage_views_TT leakage_views_FF: leakage_views_%: leakage_final
+	$(call stage,views_$*,$(LEAKAGE_DIR)/views/tench_rld_$*.lib,$(LEAKAGE_VIEWS_INPUTS),$(OPENROAD_VERSION),BUILD_DIR=$(LEAKAGE_DIR) VIEW_CORNER=$* $(OPENROAD) $(FLOW_DIR)/views.tcl,$(LEAKAGE_DIR))
+
+leakage_views_shift: leakage_final
+	$(call stage,views_shift,$(LEAKAGE_DIR)/views/tench_rld_shift.sdc,$(LEAKAGE_VIEWS_INPUTS) constraints/shift.sdc,$(OPENROAD_VERSION),BUILD_DIR=$(LEAKAGE_DIR) VIEW_CORNER=shift $(OPENROAD) $(FLOW_DIR)/views.tcl,$(LEAKAGE_DIR))
+
+leakage_shift_sim: leakage_final
+	$(call stage,shift_sim,$(LEAKAGE_DIR)/shift_sim/sim.log,$(LEAKAGE_SHIFT_SIM_INPUTS),$(ICARUS_VERSION),BUILD_DIR=$(LEAKAGE_DIR) SHIFT_CHAINS=$(BUILD_DIR)/reports/scan_chains.txt scripts/shift_sim.sh,$(LEAKAGE_DIR))
+
+leakage: leakage_views leakage_shift_sim
+
 # Hand-off views and the whole sign-off with the project's own checks
-.PHONY: handoff signoff signoff-checks
+.PHONY: handoff handoff-1.0 signoff signoff-checks signoff-checks-leakage
 
-handoff: final views
+# Release 1.1's views come from the leakage ECO's database; handoff-1.0 builds release 1.0's
+handoff: leakage_views
 
-signoff-checks: handoff shift_sim
+handoff-1.0: final views
+
+signoff-checks: handoff-1.0 shift_sim
 	@failed=0; \
 	for check in check-floorplan-final checks; do \
 	  $(MAKE) --no-print-directory -k $$check || failed=$$((failed + 1)); \
@@ -159,37 +200,64 @@ signoff-checks: handoff shift_sim
 check-floorplan-final:
 	FLOORPLAN_ODB=$(BUILD_DIR)/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl
 
-# The views and the shift simulation run side by side, and so do the sign-off command and the
-# project's checks, which only read the build. Each one's output is printed when both end.
-# SIGNOFF_ARGS=--release applies the release bars.
+# The project's checks on the leakage ECO's database, and its leakage target against the block's
+signoff-checks-leakage: leakage
+	@failed=0; \
+	for check in checks-leakage; do \
+	  $(MAKE) --no-print-directory -k $$check || failed=$$((failed + 1)); \
+	done; \
+	echo "signoff-checks-leakage: $$failed failed"; [ $$failed -eq 0 ]
+
+# The block's sign-off and its project checks start once its views and shift simulation are built.
+# Beside them the leakage ECO and its views are built, and then its own sign-off and checks run. All of
+# them only read the block's build. Each one's output is printed when all end.
+# SIGNOFF_ARGS=--release applies the release bars to both configurations.
 SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory -j 4 views shift_sim
-	@mkdir -p $(BUILD_DIR)/logs
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	@start=$$(date +%s); \
-	signoff run signoff/tench_rld.toml -j 8 $(SIGNOFF_ARGS) > $(BUILD_DIR)/logs/signoff.log 2>&1 & run=$$!; \
-	$(MAKE) --no-print-directory signoff-checks > $(BUILD_DIR)/logs/signoff_checks.log 2>&1; checks=$$?; \
-	echo "signoff-checks $$(( $$(date +%s) - start ))" >> $(BUILD_DIR)/reports/runtime.txt; \
-	wait $$run; status=$$?; \
+	signoff run signoff/tench_rld.toml -j 8 $(SIGNOFF_ARGS) > $(BUILD_DIR)/logs/signoff.log 2>&1 & block_run=$$!; \
+	( $(MAKE) --no-print-directory signoff-checks > $(BUILD_DIR)/logs/signoff_checks.log 2>&1; status=$$?; \
+	  echo "signoff-checks $$(( $$(date +%s) - start ))" >> $(BUILD_DIR)/reports/runtime.txt; exit $$status ) & block_checks=$$!; \
+	$(MAKE) --no-print-directory -j 4 leakage > $(BUILD_DIR)/logs/leakage_build.log 2>&1; built=$$?; \
+	echo "leakage-build $$(( $$(date +%s) - start ))" >> $(BUILD_DIR)/reports/runtime.txt; \
+	leakage_status=1; leakage_checks=1; \
+	if [ $$built -eq 0 ]; then \
+	  signoff run signoff/tench_rld_leakage.toml -j 8 $(SIGNOFF_ARGS) > $(BUILD_DIR)/logs/signoff_leakage.log 2>&1 & leakage_run=$$!; \
+	  $(MAKE) --no-print-directory signoff-checks-leakage > $(BUILD_DIR)/logs/signoff_checks_leakage.log 2>&1; leakage_checks=$$?; \
+	  echo "signoff-checks-leakage $$(( $$(date +%s) - start ))" >> $(BUILD_DIR)/reports/runtime.txt; \
+	  wait $$leakage_run; leakage_status=$$?; \
+	  echo "signoff-leakage $$(( $$(date +%s) - start ))" >> $(BUILD_DIR)/reports/runtime.txt; \
+	fi; \
+	wait $$block_checks; checks=$$?; \
+	wait $$block_run; status=$$?; \
 	echo "signoff $$(( $$(date +%s) - start ))" >> $(BUILD_DIR)/reports/runtime.txt; \
+	tail -n 40 $(BUILD_DIR)/logs/leakage_build.log; \
 	cat $(BUILD_DIR)/logs/signoff_checks.log $(BUILD_DIR)/logs/signoff.log; \
-	[ $$status -eq 0 ] && [ $$checks -eq 0 ]
+	[ $$built -eq 0 ] && cat $(BUILD_DIR)/logs/signoff_checks_leakage.log $(BUILD_DIR)/logs/signoff_leakage.log; \
+	echo "make signoff: block sign-off $$status, block checks $$checks, leakage build $$built,\
+	  leakage sign-off $$leakage_status, leakage checks $$leakage_checks (0 is a pass)"; \
+	[ $$status -eq 0 ] && [ $$checks -eq 0 ] && [ $$built -eq 0 ] && [ $$leakage_status -eq 0 ] && [ $$leakage_checks -eq 0 ]
 
 # Continuous integration: the model's tests, the testbench with coverage and mutants, the flow
 # through global placement, the early sign-off on the placed database and the floorplan check.
 # Every step runs, and the closing line counts them.
 CI_OUT := build/ci
-CI_STEPS := ci-model ci-bench row-sim ci-place ci-early check-floorplan
+CI_STEPS := ci-model ci-bench ci-lock-leakage row-sim ci-place ci-early check-floorplan
 
-.PHONY: ci ci-model ci-bench ci-early check-floorplan
+.PHONY: ci ci-model ci-bench ci-lock-leakage ci-early check-floorplan
 
 ci-model:
 	python3 -m pytest -q model
 
 ci-bench:
 	signoff run signoff/tench_rld.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench -j 8
+
+ci-lock-leakage:
+	signoff run signoff/tench_rld_leakage.toml --only lock --out $(CI_OUT)/lock_leakage
 
 ci-early: ci-place
 	signoff run signoff/tench_rld.toml --early $(BUILD_DIR)/3_1_global_place.odb --out $(CI_OUT)/early -j 8
@@ -231,3 +299,43 @@ check-abutment:
 	openroad -no_init -exit scripts/check_abutment.tcl
 
 checks: check-clock-tree check-vt-mix check-power-ratio four-state-sim row-sim check-liberty check-abutment
+
+# The same checks on the leakage ECO's database, each in build folders of its own. The four-state run is
+# of the RTL, which the ECO does not change; it runs here too, so that both lists are whole.
+LEAKAGE_CHECKS := build/checks_leakage
+.PHONY: leakage-check-floorplan leakage-check-clock-tree leakage-check-vt-mix leakage-check-power-ratio \
+  leakage-four-state-sim leakage-check-liberty leakage-check-abutment leakage-check-leakage checks-leakage
+
+leakage-check-floorplan:
+	FLOORPLAN_ODB=$(LEAKAGE_DIR)/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl
+
+leakage-check-clock-tree:
+	CLOCK_TREE_ODB=$(LEAKAGE_DIR)/6_final.odb CLOCK_TREE_SPEF=$(LEAKAGE_DIR)/views/tench_rld_CORNER.spef \
+	  CLOCK_TREE_BUILD=$(LEAKAGE_CHECKS)/clock_tree openroad -no_init -exit scripts/check_clock_tree.tcl
+
+leakage-check-vt-mix:
+	VT_MIX_ODB=$(LEAKAGE_DIR)/6_final.odb openroad -no_init -exit scripts/check_vt_mix.tcl
+
+leakage-check-power-ratio:
+	POWER_NETLIST=$(LEAKAGE_DIR)/6_final.v POWER_ODB=$(LEAKAGE_DIR)/6_final.odb \
+	  POWER_SPEF=$(LEAKAGE_DIR)/views/tench_rld_SS.spef POWER_BUILD=$(LEAKAGE_CHECKS)/power bash scripts/check_power_ratio.sh
+
+leakage-four-state-sim:
+	FOUR_STATE_BUILD=$(LEAKAGE_CHECKS)/four_state bash scripts/four_state_sim.sh
+
+leakage-check-liberty:
+	LIBERTY_ODB=$(LEAKAGE_DIR)/6_final.odb LIBERTY_SPEF=$(LEAKAGE_DIR)/views/tench_rld_CORNER.spef \
+	  LIBERTY_VIEW=$(LEAKAGE_DIR)/views/tench_rld_CORNER.lib LIBERTY_EARLY_VIEW=$(LEAKAGE_DIR)/views/tench_rld_CORNER_early.lib \
+	  LIBERTY_BUILD=$(LEAKAGE_CHECKS)/liberty openroad -no_init -exit scripts/check_liberty.tcl
+
+leakage-check-abutment:
+	ABUTMENT_SLOW_VIEW=$(LEAKAGE_DIR)/views/tench_rld_SS.lib ABUTMENT_FAST_VIEW=$(LEAKAGE_DIR)/views/tench_rld_FF.lib \
+	  ABUTMENT_FAST_EARLY_VIEW=$(LEAKAGE_DIR)/views/tench_rld_FF_early.lib ABUTMENT_BUILD=$(LEAKAGE_CHECKS)/abutment \
+	  openroad -no_init -exit scripts/check_abutment.tcl
+
+leakage-check-leakage:
+	LEAKAGE_AFTER_ODB=$(LEAKAGE_DIR)/6_final.odb LEAKAGE_AFTER_SPEF=$(LEAKAGE_DIR)/views/tench_rld_SS.spef \
+	  LEAKAGE_BUILD=$(LEAKAGE_CHECKS)/leakage bash scripts/check_leakage.sh
+
+checks-leakage: leakage-check-floorplan leakage-check-clock-tree leakage-check-vt-mix leakage-check-power-ratio \
+  leakage-four-state-sim leakage-check-liberty leakage-check-abutment leakage-check-leakage
