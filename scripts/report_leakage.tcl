@@ -83,17 +83,31 @@ foreach group {Sequential Combinational Clock Macro Total} {
     }
 }
 
-# Each instance by flavour and group. The clock tree is every driver of a clock net, the clock select's
-# cells and the aclk divider (the cells that the leakage ECO keeps); sequential cells are the other cells
-# with a clock pin.
+# Each instance by flavour and group. The clock tree is what the leakage ECO keeps: every cell whose
+# output is on a clock network, every driver of a clock net, the clock select with the fan-in of its inputs,
+# and the aclk divider. Sequential cells are the other cells with a clock pin. Names are the timer's,
+# without the database's escapes.
 set clock_tree [dict create]
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     foreach term [$net getITerms] {
         if {[$term isOutputSignal]} {
-            dict set clock_tree [[$term getInst] getName] 1
+            dict set clock_tree [string map {\\ {}} [[$term getInst] getName]] 1
         }
     }
+}
+foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    if {[sta::is_clock $pin]} {
+        dict set clock_tree [get_full_name [get_cells -of_objects $pin]] 1
+    }
+}
+set select [get_cells -quiet u_clock_reset.u_aclk_mux.u_mux]
+if {$select eq ""} {
+    fail "there is no clock select u_clock_reset.u_aclk_mux.u_mux"
+}
+dict set clock_tree [get_full_name $select] 1
+foreach cell [get_fanin -to [get_pins -of_objects $select -filter "direction == input"] -flat -only_cells] {
+    dict set clock_tree [get_full_name $cell] 1
 }
 set kinds {}
 set names {}

@@ -108,19 +108,40 @@ proc say_leakage {label groups} {
 set leakage_before [leakage_groups]
 say_leakage before $leakage_before
 
-# The clock tree keeps its masters: every driver of a clock net (buffers, gates, the clock select), the
-# clock select's own cells and the aclk divider
+# The database escapes brackets in instance names and the timer does not: cells are keyed by the
+# timer's names. The master is swapped in the database, which updates the timer.
+proc key {inst} {
+  string map {\\ {}} [$inst getName]
+}
+
+# The clock tree keeps its masters, so that its insertion delay and skew stay release 1.0's: every
+# cell whose output is on a clock network, every driver of a clock net, and the fan-in of the clock select's
+# inputs (the aclk divider, the inverter after it and the select's own inverter), which sets aclk's
+# source latency while the timer counts it outside the clock network
 set keep [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} {
-      dict set keep [[$term getInst] getName] 1
+      dict set keep [key [$term getInst]] 1
     }
   }
 }
+foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+  if {[sta::is_clock $pin]} {
+    dict set keep [get_full_name [get_cells -of_objects $pin]] 1
+  }
+}
+set select [get_cells u_clock_reset.u_aclk_mux.u_mux]
+if {$select eq ""} {
+  error "eco_leakage: there is no clock select u_clock_reset.u_aclk_mux.u_mux"
+}
+dict set keep [get_full_name $select] 1
+foreach cell [get_fanin -to [get_pins -of_objects $select -filter "direction == input"] -flat -only_cells] {
+  dict set keep [get_full_name $cell] 1
+}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
+  set name [key $inst]
   if {[string match u_clock_reset.u_aclk_mux.* $name] || [string match u_clock_reset.aclk_divided* $name]} {
     dict set keep $name 1
   }
@@ -138,7 +159,7 @@ foreach inst [$block getInsts] {
     dict incr skipped physical
     continue
   }
-  if {[dict exists $keep [$inst getName]]} {
+  if {[dict exists $keep [key $inst]]} {
     dict incr skipped keep
     continue
   }
@@ -182,11 +203,6 @@ foreach bin [lsort -real [lsearch -all -inline -not [dict keys $histogram] uncon
 }
 say [format "  %5s %6d" none [expr {[dict exists $histogram unconstrained] ? [dict get $histogram unconstrained] : 0}]]
 
-# The database escapes brackets in instance names and the timer does not: cells are keyed by the
-# timer's names. The master is swapped in the database, which updates the timer.
-proc key {inst} {
-  string map {\\ {}} [$inst getName]
-}
 proc set_flavour {inst flavour} {
   set name [[$inst getMaster] getName]
   if {![$inst swapMaster [[ord::get_db] findMaster [string range $name 0 end-1]$flavour]]} {
