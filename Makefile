@@ -190,6 +190,14 @@ handoff: leakage_views
 
 handoff-1.0: final views
 
+# SHA-256 sums of the block's and the ECO's databases, layouts and views, dates left out, into
+# build/checksums.txt; CHECKSUMS_REF=FILE compares the build with sums written before
+.PHONY: checksums
+CHECKSUMS_REF ?=
+checksums: handoff-1.0 handoff
+	python3 scripts/build_checksums.py write build/checksums.txt
+	$(if $(CHECKSUMS_REF),python3 scripts/build_checksums.py check $(CHECKSUMS_REF))
+
 signoff-checks: handoff-1.0 shift_sim
 	@failed=0; \
 	for check in check-floorplan-final checks; do \
@@ -256,8 +264,10 @@ ci-model:
 ci-bench:
 	signoff run signoff/tench_rld.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench -j 8
 
+# The ECO configuration's lock check, with its design group so that the run judges something where
+# no locked copy lies beside the checkout and lock is not applicable (a run that judges nothing fails)
 ci-lock-leakage:
-	signoff run signoff/tench_rld_leakage.toml --only lock --out $(CI_OUT)/lock_leakage
+	signoff run signoff/tench_rld_leakage.toml --only lock,design --out $(CI_OUT)/lock_leakage
 
 ci-early: ci-place
 	signoff run signoff/tench_rld.toml --early $(BUILD_DIR)/3_1_global_place.odb --out $(CI_OUT)/early -j 8
