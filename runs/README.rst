@@ -28,12 +28,18 @@ Run  Stage reached          Netlist         WNS (ps)  TNS (ps)     Hold    Overf
 18   sign-off, second draw  run 16          +35.4     0            +4.3    --        0       9,383       --
 19   clean make signoff     commit 8b78cad  +35.4     0            +4.3    0         0       9,383       71,113
 20   release run            commit 1851640  +35.4     0            +4.3    0         0       9,383       71,113
+21   leakage ECO trials     run 20          -9.1      --           +8.2    --        --      --          --
+22   leakage ECO, stage     run 20          +25.1     0            +8.2    --        --      9,383       --
+23   make signoff, ECO      commit 00d81a2  +25.1     0            +8.6    --        0       9,383       71,113
+24   leakage ECO, stage     run 20          +25.1     0            +8.6    --        --      9,383       --
 ===  =====================  ==============  ========  ===========  ======  ========  ======  ==========  =======
 
 Area is the design area with the macros (4,575 um2); cells include 3,081 taps and the seven
 macros from run 4 on. The placed runs sit at 54% utilisation. Run 16's figures are sign-off's
 (cell area without the macros; placed cells with taps and macros, without fill), and its slack is
-the worst over both modes and every corner.
+the worst over both modes and every corner. From run 21 on, the runs are of release 1.1's
+leakage ECO on run 20's database; run 21's figures are its first trial's, and runs 22 and 23 give
+sign-off's slack on the ECO database.
 
 Run 4: scan_en timed at 1 GHz
 -----------------------------
@@ -388,6 +394,156 @@ The project's checks gave run 19's figures::
 
 Sign-off's DRC ran on 57 of the die's 285 windows in the default draw and found no violation in
 the judged rules. No group was left out or waived.
+
+Run 21: leakage ECO trials
+--------------------------
+
+Release 1.1 recovers leakage by swapping LVT logic cells to their RVT twins on run 20's routed
+database (flow/tench_rld/eco_leakage.tcl). Before it was written as a stage, a trial script of
+the same method ran four times on the release database at SS in func mode, with the views' SS
+parasitics, four threads and a 25 ps guard. Each trial took six to eight minutes, since no wire
+changes. Their logs were read after each one, and each decided a rule of the stage:
+
+- The slack histogram of the 65,416 candidate cells (every LVT logic cell outside the clock tree,
+  tie cells and physical cells) peaks at 100 to 250 ps, and 629 lie on paths with less than 75 ps
+  (runs/excerpts/leakage_eco.txt). The kit's SS tables make RVT about 26% slower than LVT (INVx1 and
+  BUFx2, every slew and load). A path with 250 ps or more can therefore mostly go RVT at once.
+- Trial a swapped in rounds by slack (400 ps down to 40 ps) and reverted cells on paths below the
+  guard. It read the path's slack through a unit conversion that the property did not need, so it
+  reverted nothing, and it ended at 56,207 cells with setup WNS -9.1 ps. Its leakage was 67% lower
+  (report_power's groups), and hold at FF, timed alone in each mode, rose from +6.2 and +4.3 ps to
+  +8.2 ps. No slew, capacitance or fanout limit broke.
+- A one-round probe at 250 ps left setup WNS at +12.3 ps on u_rl.u_pass.pop_index[0] to
+  pass_length[7], every cell of which had been swapped: delays add up along a path, so the rounds
+  must step down and revert.
+- Trial b reverted any swapped cell on a path below the guard, the round's own first and then by
+  the largest delay, until 0.21 of the reverted delays (1 - 1/1.26) covered 1.2 times the miss. It
+  held the guard down to the 70 ps round and then stuck at +3.3 ps: the worst path (event_accepted
+  to u_axi.points_in[31]) had only its launch flop swapped, and the walk over the path's cell arcs
+  did not count a flop's clock-to-output or setup time.
+- Trial c also counts the launch flop (40 ps of clock-to-output) and the capture flop (10 ps of
+  setup). It held the guard through the 45 ps round. The rounds of 60 and 50 ps swapped 1,608 and
+  2,179 cells and reverted 1,316 and 2,421, and the 40 ps round ended at +20.0 ps with no swapped
+  cell left on three paths. So the stage's rounds end at 70 ps.
+
+Run 22: the ECO stage, first run
+--------------------------------
+
+make leakage_eco ran the stage (eight threads, 467 s) and then the final, view and shift
+simulation stages into build/tench_rld_leakage. It swapped 53,396 cells and ended at setup WNS
++25.07 ps. ``signoff run --only frozen,timing`` on its database passed: frozen 26 of 26 with
+cells_added, cells_removed, cells_moved and nets_rerouted 0 and cells_resized 53,396, slack 36 of
+36, setup +25.07 ps and hold +8.22 ps at FF. Reading the stage's report showed a fault: the
+database escapes the brackets in instance names and the timer does not, so no cell with a bracket
+in its name could be reverted (5,898 of the cells that run 23 swapped have one). The stage now keys cells by the timer's names and swaps
+masters in the database, which updates the timer.
+
+Run 23: make signoff with the leakage ECO
+-----------------------------------------
+
+With the name fix, the stage swaps 53,434 cells, ends at setup WNS +25.15 ps in its own timing,
+and gives the same database byte for byte from a second run at eight threads. Its report is
+runs/excerpts/leakage_eco.txt. One ``make signoff`` then ran in the main build, whose block stages
+were run 20's databases with their stamps, so that every block stage was kept. Beside the block's
+sign-off and checks, it built the ECO, its final database and GDS, its views and its shift
+simulation (989 s), and then signed off the ECO configuration and ran the project's checks on the
+ECO database::
+
+    SIGNOFF PASS tench_rld: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    signoff-checks: 0 failed
+    SIGNOFF FAIL tench_rld_leakage (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels
+    signoff-checks-leakage: 0 failed
+
+The record failed as it must: runs/signoff.csv had no row of tench_rld_leakage yet. frozen passed
+26 of 26 (cells_added, cells_removed, cells_moved and nets_rerouted 0, cells_resized 53,434, every
+metal and via layer unchanged), faults 8 of 8, and the goals 12 of 12. The stage times were:
+leakage_eco 523 s, leakage_final 61 s, the four view sessions side by side 393 s, the shift
+simulation 347 s beside them; the ECO's sign-off took 3,698 s (faults 2,302 of it) and its checks
+2,110 s, side by side. The whole command took 4,687 s after the block's views, so a release run of
+both configurations from an empty folder takes about 13,100 s for the block to GDS, 360 s for its
+views and 4,700 s for the rest: about 5 h.
+
+Before and after, each figure measured the same way on both databases (sign-off's unless a check
+is named; leakage and power at SS in func mode, with the full-load window's activity unless said):
+
+==========================================  =======================  =======================
+Figure                                      Release 1.0 (run 20)     Leakage ECO (run 23)
+==========================================  =======================  =======================
+Logic cells LVT / RVT / SLVT                66,489 / 4,527 / 97      13,055 / 57,961 / 97
+Standard-cell leakage (check_leakage)       0.7181 mW                0.2624 mW (-63.5%)
+Standard-cell leakage, workload activity    0.8595 mW                0.3114 mW (-63.8%)
+of which clock tree                         0.0507 mW                0.0507 mW
+of which sequential                         0.1665 mW                0.0443 mW
+of which combinational                      0.6424 mW                0.2164 mW
+SRAM leakage                                0.9023 mW                0.9023 mW
+Full-load cell power (check_power_ratio)    14.580 mW                13.480 mW
+Idle cell power (check_power_ratio)         1.968 mW                 1.308 mW
+Idle over full load                         13.5%                    9.7%
+Block power, SRAMs at 1.5 mW each           29.94 mW                 28.84 mW
+Leakage in sign-off's power                 1.762 mW                 1.214 mW
+Setup WNS func SS / TT / FF (ps)            +35.4 / +195.1 / +279.9  +25.1 / +195.9 / +280.7
+Setup WNS shift SS (ps)                     +4,829.4                 +4,852.9
+Hold WNS func SS / TT / FF (ps)             +17.5 / +11.3 / +5.6     +24.1 / +16.1 / +8.6
+Hold WNS shift SS / TT / FF (ps)            +17.5 / +11.3 / +4.3     +22.8 / +16.1 / +8.6
+TNS, setup and hold, every mode and corner  0                        0
+Worst data slew at SS (limit 320 ps)        269 ps                   308.9 ps
+Clock insertion clk, aclk at SS             297.9, 326.0 ps          297.9, 329.1 ps
+Clock skew clk, aclk at SS                  53.8, 12.8 ps            53.8, 12.7 ps
+Clock pin slew at TT (limit 60 ps)          54.9 ps                  54.6 ps
+Static IR drop                              0.54%                    0.52%
+Liberty views, worst view - block           +0.8 ps                  +1.0 ps (earliest, SS)
+Latest output at SS (s_axi_rdata[22])       426.9 ps                 478.4 ps
+Hop setup at SS, hold at FF (early view)    +229.2, +74.7 ps         +154.4, +90.5 ps
+Frozen: added, removed, moved, rerouted     --                       0, 0, 0, 0
+Frozen: resized                             --                       53,434
+==========================================  =======================  =======================
+
+The logic cells exclude taps, fill and decap. The worst data slew is the ECO stage's report at SS
+(u_fill0.macro_wdata[38]$_DFF_P_/D). Full reports: runs/excerpts/leakage_before.txt and
+leakage_after.txt (scripts/report_leakage.tcl, with the slack histograms of every logic cell), and
+runs/excerpts/run23_make_signoff.txt.
+
+The Vt layers need no change of fill: the kit's DRC deck has no width or spacing rule on the LVT or
+SLVT layers, only that they do not overlap (VT.AUX.2), and an RVT cell draws neither. Sign-off's
+DRC passed on the ECO's GDS in the default draw.
+
+Reading the table showed one more fault. aclk's insertion at SS rose from 326.0 to 329.1 ps,
+although the stage kept every driver of a clock net. The inverter between the aclk divider and the
+clock select (_121225_) had gone RVT: the functional SDC defines aclk at the select's output, so
+the timer counts the divider and that inverter as aclk's source latency, outside the clock network,
+and the database does not mark their nets as clock nets. The stage now also keeps every cell whose
+output the timer puts on a clock network and the whole fan-in of the clock select's inputs. Of
+run 23's swaps that takes back 15: that inverter and 14 of the tree builder's dummy loads
+(clkload*), whose inputs sit on clock nets and whose outputs drive nothing. A first
+try kept every cell with any pin on a clock network, which kept all 7,100 flops by their clock pins
+(48,813 swapped, 46% less leakage); it was stopped after its swap report and not used.
+
+Run 24: the ECO stage with the whole clock network kept
+-------------------------------------------------------
+
+The stage with run 23's correction (every cell with a clock output, the clock select and the
+fan-in of its inputs kept) swapped 53,419 cells, 15 fewer than run 23, and kept 1,082 clock-tree
+cells. It ended at setup WNS +25.15 ps in its own timing, with its rounds as in
+runs/excerpts/leakage_eco.txt; a second run at eight threads gave the same database byte for
+byte. Its own one-corner sessions gave hold at FF of +8.57 ps in func mode (release 1.0: +6.22 ps
+in the same sessions) and +8.57 ps in shift mode (+4.33 ps), and shift setup at SS of
++4,845.3 ps. The worst data slew at SS stays 308.89 ps (u_fill0.macro_wdata[38]$_DFF_P_/D,
+limit 320 ps).
+
+``make signoff-checks-leakage`` on its database passed all eight of the project's checks: the
+floorplan (10 of 10, the 99 pin pairs), the clock tree (clk 244.1 / 276.4 / 297.9 ps earliest,
+mean and latest, skew 53.8 ps; aclk 313.2 / 320.1 / 325.9 ps, skew 12.7 ps, so aclk's insertion is
+release 1.0's again), the SLVT share (0.14%), the power ratio (idle 1.308 of 13.480 mW, 9.7%), the
+four-state run, the Liberty views (worst +1.0 ps, the earliest output at SS; the latest output at
+SS, s_axi_rdata[22], is 475.1 ps against 426.9 ps in release 1.0), the abutment hop (setup
++154.4 ps at SS, hold +90.5 ps at FF) and the leakage target: 0.7181 to 0.2626 mW, 63.4% less
+(report_power's default activity). With the full-load window's activity it is 0.8595 to
+0.3116 mW (runs/excerpts/leakage_before.txt and leakage_after.txt). The shift simulation of the
+ECO netlist passed 7,116 bits.
+
+A sign-off run of the ECO configuration with --record on this database passed every group through
+the goals and was cut off in the faults group when the machine was shut down. It wrote no row, and
+the build folder went with the machine.
 
 Survivor proofs
 ---------------
