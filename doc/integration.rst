@@ -5,17 +5,23 @@ The chip places eight copies of tench_rld in a row, west to east, abutted. Each 
 144.774 x 180.900 um block with clk on its north edge, the two chains on its west and east edges,
 and AXI4-Lite, reset, clock phase and scan on its south edge. The histogram chain and the result
 chain pass from each copy's east edge straight into the next copy's west edge, so the row needs no
-wiring between instances. Every figure below is from run 16, the final database that commit
-356ea8c built.
+wiring between instances. These notes are for release 1.1, whose block is release 1.0's with
+53,419 LVT cells swapped to their RVT twins by the leakage ECO (release notes, Release 1.1). Every
+figure below is from run 25 of the run records, the ECO database and its views, unless a release
+1.0 run is named. Outline, pins, abutment, clocks' structure, power pins, resets
+and test are release 1.0's unchanged.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the final database and the views. The GDS is written beside the database
-(build/tench_rld/6_final.gds) and the views into build/tench_rld/views. None of them is kept in the
-repository. The make targets views_SS, views_TT and views_FF run flow/tench_rld/views.tcl once per
-corner, and views_shift runs it for the shift constraints. The SS session also writes the
-abstract, the functional SDC and the netlist.
+``make handoff`` builds release 1.1's final database and views: the block to GDS, the leakage ECO
+on it (flow/tench_rld/eco_leakage.tcl), and the ECO's final database. The GDS is written beside
+that database (build/tench_rld_leakage/6_final.gds) and the views into
+build/tench_rld_leakage/views. None of them is kept in the repository. The make targets
+leakage_views_SS, leakage_views_TT and leakage_views_FF run flow/tench_rld/views.tcl once per
+corner on the ECO database, and leakage_views_shift runs it for the shift constraints. The SS
+session also writes the abstract, the functional SDC and the netlist. ``make handoff-1.0`` builds
+release 1.0's views into build/tench_rld/views the same way (targets views_SS and so on).
 
 ===========================  =================  ========================  ==========================
 View                         Corner and mode    Made by                   Checked by
@@ -46,18 +52,18 @@ is for setup and max analysis and is read with ``read_liberty -max`` in OpenSTA.
 (tench_rld_TT_early.lib) is for hold and min analysis and is read with ``read_liberty -min``. It is
 the same model, except that each output's clock-to-output tables come from its earliest path.
 write_timing_model gives each output one table per edge, filled from its latest path. The earliest
-path is 11.6 to 30.0 ps shorter at SS, mostly in the clock tree, because the kit's pin capacitance
+path was 11.6 to 30.0 ps shorter at SS in release 1.0 (run 16), mostly in the clock tree, because the kit's pin capacitance
 ranges give min analysis smaller loads. Both paths of every output start at the same register.
 
 check_liberty times the routed block flat and a top with one copy of the views, from an ideal clk
 edge with zero port delays, and passes when every arc agrees within 10 ps. With the late and early
-views of run 16:
+views of run 25:
 
 ======  ====  ===============  =============================  ===============================
 Corner  Arcs  Setup and hold   Latest output, view - block    Earliest output, view - block
 ======  ====  ===============  =============================  ===============================
-SS      620   within 0.1 ps    +0.6 ps (s_axi_rdata[22])      +0.8 ps (scan_out[3])
-TT      620   within 0.1 ps    +0.4 ps (s_axi_rdata[24])      +0.5 ps (scan_out[3])
+SS      620   within 0.1 ps    +0.7 ps (s_axi_rdata[22])      +1.0 ps (scan_out[3])
+TT      620   within 0.1 ps    +0.4 ps (s_axi_rdata[24])      +0.6 ps (scan_out[3])
 FF      620   within 0.1 ps    -0.3 ps (scan_out[3])          +0.4 ps (scan_out[3])
 ======  ====  ===============  =============================  ===============================
 
@@ -96,7 +102,7 @@ Abutment
 
 The copies are placed unmirrored (R0), at the same y and at an x pitch of 144.774 um, the block's
 width. Every east-edge chain pin lies at the offset, layer and size of its west-edge partner, so
-the pins meet with no gap. check_floorplan on run 16's final database finds 99 of 99 pairs exact.
+the pins meet with no gap. check_floorplan on run 25's ECO database finds 99 of 99 pairs exact.
 
 =================  =================  ============================  ==========================
 West edge          East edge          y of the shape (um)           Direction at the west edge
@@ -122,23 +128,26 @@ uses the FF views, late for max and early for min, with 8 ps uncertainty.
 ===============  ================================  ================================
 Receiving pin    Worst setup slack, SS (ps)        Worst hold slack, FF (ps)
 ===============  ================================  ================================
-hist_in_valid    229.2                             198.1
-hist_in_data     362.5 (bit 49)                    74.7 (bit 54)
-res_in_valid     422.0                             139.9
-res_in_data      686.1 (bit 5)                     89.8 (bit 8)
-res_out_ready    502.0                             129.4
+hist_in_valid    154.4                             227.9
+hist_in_data     312.7 (bit 50)                    90.5 (bit 54)
+res_in_valid     240.4                             173.1
+res_in_data      632.4 (bit 5)                     106.7 (bit 8)
+res_out_ready    393.1                             159.3
 ===============  ================================  ================================
 
 Both clk pins see the same edge in this check, so any skew that the chip's tree leaves between
 neighbouring copies comes straight off these slacks. A later clock at the receiving copy costs
-hold and an earlier one costs setup. That skew must stay below 74.7 ps at FF and 229.2 ps at SS.
+hold and an earlier one costs setup. That skew must stay below 90.5 ps at FF and 154.4 ps at SS.
+In release 1.0 the slacks were 74.7 ps at FF and 229.2 ps at SS: the RVT registers launch the chain
+outputs later, which costs setup and gives hold.
 
 At the west end of the row the dispatcher drives the histogram chain into the first copy. There
 res_in_valid must be tied low, and res_in_ready may be left unconnected. At the east end the
 collector must drive res_out_ready.
 
 No halo or keep-out is set around the outline in the floorplan script, the plan or the LEF. Cells
-sit in the core, 2.16 um inside every edge, and in run 16's final DEF only the chain nets run
+sit in the core, 2.16 um inside every edge, and in release 1.0's final DEF (run 16), whose wires the
+ECO leaves as they are, only the chain nets run
 within 2 um of the west and east edges, ending at their pins. The copies therefore need no gap
 beyond abutment. The LEF obstructs M1 to M7 over the whole outline, so the chip routes nothing
 over the block below M8. No DRC of two abutted copies is recorded, since sign-off's DRC reads one
@@ -155,11 +164,14 @@ aclk.
 ================  ======  =========================  =====  ==========================  =====
 Measure           Corner  clk min / mean / max (ps)  Skew   aclk min / mean / max (ps)  Skew
 ================  ======  =========================  =====  ==========================  =====
-views session     SS      210.6 / 241.6 / 262.9      52.4   277.3 / 284.2 / 289.3       12.0
-views session     TT      161.3 / 183.4 / 202.2      40.9   206.9 / 212.4 / 216.5       9.5
-views session     FF      133.8 / 150.2 / 169.3      35.5   167.9 / 172.6 / 176.0       8.0
-check_clock_tree  SS      244.1 / 276.5 / 297.9      53.8   313.2 / 320.1 / 326.0       12.8
+views session     SS      210.5 / 241.5 / 262.9      52.4   277.3 / 284.1 / 289.1       11.9
+views session     TT      161.3 / 183.3 / 202.1      40.8   206.9 / 212.3 / 216.3       9.4
+views session     FF      133.7 / 150.1 / 169.1      35.4   167.9 / 172.5 / 175.8       7.9
+check_clock_tree  SS      244.1 / 276.4 / 297.9      53.8   313.2 / 320.1 / 325.9       12.7
 ================  ======  =========================  =====  ==========================  =====
+
+The leakage ECO kept every cell of the tree, the divider and the clock select, so these rows are
+release 1.0's within 0.2 ps; the flops' clock pins, now mostly RVT, load the leaves slightly less.
 
 Each views session writes its row to reports/views_timing_SS.txt (TT, FF). These rows take an ideal
 edge at the clk pin, as the Liberty arcs do, over every register and SRAM clock pin (6,958 on clk
@@ -201,25 +213,25 @@ signal of the block uses M8 or M9. The chip's M8 straps, which run east to west 
 reach all 13 pins of each rail through V7, and M9 carries the supply to them. No M8 pitch is set by
 the block.
 
-Sign-off's static IR drop on run 16 is 0.54% (3.38 mV) on VDD and 0.34% (2.17 mV) on VSS at SS. It
+Sign-off's static IR drop on run 25 is 0.52% (3.30 mV) on VDD and 0.34% (2.15 mV) on VSS at SS. It
 is computed with ideal supplies over the 13 M7 pin shapes of each rail, and with the SRAM power
 below, so it is an estimate. The limit is 3% per rail, and the drops of block and chip add. That
-leaves the chip's grid 2.46% on VDD and 2.66% on VSS down to the M7 pins. Any drop along the M7
+leaves the chip's grid 2.48% on VDD and 2.66% on VSS down to the M7 pins. Any drop along the M7
 straps between the chip's M8 crossings is outside the block's figure and counts against the chip.
 
 =================================  ==========  ====================================================
-Figure (run 16, SS, func mode)     Power       What it covers
+Figure (run 25, SS, func mode)     Power       What it covers
 =================================  ==========  ====================================================
-Full load, whole block             29.94 mW    sign-off power over the workload's full-load window
-                                               (8,079 to 38,249 ns at 1 GHz). It contains 14.61 mW
-                                               of standard cells (clock 4.89, sequential 6.01,
-                                               combinational 3.72) and 15.33 mW for the seven SRAMs,
+Full load, whole block             28.84 mW    sign-off power over the workload's full-load window
+                                               (8,079 to 38,249 ns at 1 GHz). It contains 13.51 mW
+                                               of standard cells (clock 4.87, sequential 5.59,
+                                               combinational 3.06) and 15.33 mW for the seven SRAMs,
                                                taken from their Liberty models and the sign-off
                                                limits' 1.5 mW per SRAM, so an estimate.
-Full load, standard cells          14.580 mW   check_power_ratio, same window, SRAMs left out
-Idle, standard cells               1.968 mW    check_power_ratio, idle window (58,489 to 63,489 ns),
+Full load, standard cells          13.480 mW   check_power_ratio, same window, SRAMs left out
+Idle, standard cells               1.308 mW    check_power_ratio, idle window (58,489 to 63,489 ns),
                                                core clock running, SRAMs left out
-Idle over full load                13.5%       limit 15%
+Idle over full load                9.7%        limit 15%
 Idle, whole block                  --          not measured
 =================================  ==========  ====================================================
 
@@ -256,16 +268,23 @@ Chain   Ports (south edge)            Flops
 ======  ============================  ======
 
 The chains shift at 100 MHz with scan_mode and scan_en high, and capture with scan_en low and
-scan_mode still high. The shift simulation of run 16's final netlist passes, 7,116 bits over 1,776
+scan_mode still high. The shift simulation of run 25's ECO netlist passes, 7,116 bits over 1,776
 cycles. The Liberty views model functional mode only. Shift and capture are timed with
-tench_rld_shift.sdc, within whose budgets the block passed sign-off in shift mode (hold +4.3 ps at
-FF).
+tench_rld_shift.sdc, within whose budgets the block passed sign-off in shift mode (hold +8.6 ps at
+FF in run 25; +4.3 ps in release 1.0).
 
 Open items
 ----------
 
-Release 1.0 is signed off (release notes, Status). The views and figures above are those of its
-release run, run 20, whose database is byte for byte that of run 16.
+Release 1.1 is not signed off yet (release notes, Release 1.1, Status). Its sign-off configuration
+printed SIGNOFF PASS on run 25's ECO database, without the release bars, and every project check
+passed there; the release run of both configurations from a fresh clone is still to be made.
+Release 1.0 is signed off; its views are built by ``make handoff-1.0``, and its figures are those of
+its release run, run 20.
+
+The worst data slew at SS on the ECO database is 308.9 ps against the limit of 320 ps
+(u_fill0.macro_wdata[38]), where release 1.0 had 269 ps. Idle power of the whole block, SRAMs
+included, is not measured.
 
 Three limits of the views remain. The SRAMs are empty cells in the GDS with typical timing views
 only, so the block times their cells with a derate of 10% in place of 5%, and their power is an

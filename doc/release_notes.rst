@@ -1,6 +1,117 @@
-Tench-RLD release 1.0 notes
-===========================
+Tench-RLD release notes
+=======================
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's block with lower leakage. An ECO on release 1.0's routed database
+swaps LVT logic cells for their RVT twins wherever setup at SS keeps a 25 ps guard. Nothing else
+changes: no cell is added, removed or moved, no wire is touched, and the clock tree keeps its
+masters. The RTL, the testbench, the constraints and the block's own flow are release 1.0's, and
+``make`` still builds release 1.0's databases, from unchanged inputs, before the ECO runs on them.
+
+Status
+~~~~~~
+
+Release 1.1 is **not signed off yet**: its release run has not been made. Run 25 of the run
+records rebuilt the block and the ECO from the committed files into an empty build folder, in
+2 h 25 min at 8 threads. The ECO configuration printed SIGNOFF PASS on its
+database with --record (30 passed; record not applicable, since that run wrote it; no release
+bars), the block configuration printed SIGNOFF PASS on the rebuilt block, and the eight project
+checks passed on the ECO database. Its figures, now in runs/signoff.csv, are those below.
+The release run, one ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone into an empty build
+folder, is the next step; sign-off compares its figures with that record, so it could not start
+before the record was written.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's logic was almost all LVT, which leaks about six times as much as RVT at SS, and most
+of its paths had slack to spare. flow/tench_rld/eco_leakage.tcl reads the block's 6_final.odb and
+its SS parasitics and swaps LVT cells to RVT in rounds, from cells whose worst path has 400 ps of
+slack down to 70 ps. After each round it gives back LVT cells on every path below the guard. Then
+it checks slew, capacitance and fanout at SS, and times hold at FF and shift setup at SS, one
+session each, on both databases. It swapped 53,419 of the 66,489 LVT logic cells. It keeps every
+cell of the clock network (buffers, gates, the dummy loads of the tree, the clock select, the aclk
+divider and the inverter between them), the SRAMs, taps, tie cells and fill. The L and R masters have the same size, pins and pin shapes, and the kit's DRC deck has
+no width or spacing rule on the Vt layers, so no fill changes. The guard is 5 ps above the setup
+target of +20 ps. It covers differences between the ECO's timing and sign-off's own extraction,
+which agreed to 0.01 ps in run 25 (+25.15 ps in the ECO's own timing, +25.147 ps in sign-off's). Why the rounds stop at 70 ps is in the run records (run 21).
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Leakage and power are at SS in func mode, with the workload's full-load activity unless said.
+
+==========================================  ====================  =====================
+Figure                                      Release 1.0 (run 20)  Release 1.1 (run 25)
+==========================================  ====================  =====================
+Logic cells LVT / RVT / SLVT                66,489 / 4,527 / 97   13,070 / 57,946 / 97
+Standard-cell leakage (the 40% target)      0.7181 mW             0.2626 mW, 63.4% less
+Standard-cell leakage, workload activity    0.8595 mW             0.3116 mW
+Full-load cell power                        14.580 mW             13.480 mW
+Idle over full-load cell power (15%)        13.5%                 9.7%
+Block power, SRAMs at 1.5 mW each           29.94 mW              28.84 mW
+Setup WNS at SS, func and shift (+20 ps)    +35.4, +4,829.4 ps    +25.1, +4,852.9 ps
+Hold WNS at FF, func and shift              +5.6, +4.3 ps         +8.6, +8.6 ps
+Worst data slew at SS (320 ps)              269 ps                308.9 ps
+Clock insertion clk, aclk at SS             297.9, 326.0 ps       297.9, 325.9 ps
+Clock skew clk, aclk at SS                  53.8, 12.8 ps         53.8, 12.7 ps
+Static IR drop                              0.54%                 0.52%
+Chain hop setup (SS), hold (FF)             +229.2, +74.7 ps      +154.4, +90.5 ps
+Liberty views against the block (10 ps)     within 0.8 ps         within 1.0 ps
+==========================================  ====================  =====================
+
+The standard-cell leakage of the target is check_leakage's: scripts/report_leakage.tcl on each
+database with report_power's default activity. Every other target of release 1.0 holds on the ECO
+database, with the figures of the run records (run 25). Sign-off's frozen check proves that only
+masters changed: cells_added, cells_removed, cells_moved and nets_rerouted are 0, cells_resized is
+53,419, and every metal and via layer is unchanged.
+
+The clock-to-output of the ports that now start at RVT registers is later: the latest output at
+SS (s_axi_rdata[22]) moved from 426.9 to 475.1 ps, and the chain hop's setup slack at SS fell
+from 229.2 to 154.4 ps. The chip should time the row with release 1.1's views.
+
+Views and rebuilding them
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's views come from the ECO database, in build/tench_rld_leakage: 6_final.gds, and in
+views/ the abstract tench_rld.lef, the late and early Liberty views of SS, TT and FF, the three
+SPEF files, the netlist tench_rld.v and tench_rld_func.sdc and tench_rld_shift.sdc. None is kept in
+the repository. The abstract equals release 1.0's byte for byte, and the netlist and SPEF differ
+only in cell masters. The functional SDC names another aclk register (kern_wdata[34] in place of
+kern_wdata[32]) as the AXI ports' reference pin: the constraints take the register nearest aclk's
+mean arrival (at_mean_arrival), and with the flops' clock pins now mostly RVT another register is
+nearest, while the mean stays 320.1 ps at SS. The shift SDC equals release 1.0's but for its date.
+
+==========================  ===================================================================
+Command                     Result
+==========================  ===================================================================
+``make handoff``            release 1.1's final database, GDS and every view (the block to GDS
+                            first, then the ECO, then the views; one corner a session)
+``make leakage_eco``        the ECO database, build/tench_rld_leakage/5_leakage.odb, and its
+                            report reports/leakage_eco.txt
+``make signoff``            both configurations, release 1.0's and 1.1's, with the project's
+                            checks on both databases (``SIGNOFF_ARGS=--release`` for the bars)
+``make handoff-1.0``        release 1.0's views, in build/tench_rld
+==========================  ===================================================================
+
+OpenROAD runs at 8 threads. A second run of the ECO stage at that count gave the same database
+byte for byte.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Release 1.0's limitations stand: empty SRAM cells with typical timing views only, DRC sampled in
+windows, no LVS deck, one extraction for the three SPEF files, and the RL clock gate checked in
+idle only by the row bench. The ECO adds these. The worst data slew at SS is 308.9 ps against the
+limit of 320 ps. The ECO swapped by its own timing, which read its parasitics from the block's
+views; sign-off re-extracts and agreed within 0.01 ps. Leakage figures are the kit's Liberty tables
+summed by OpenSTA, not a measurement. Idle power of the whole block, SRAMs included, is still not
+measured.
+
+Release 1.0
+-----------
 Release 1.0 hands tench_rld to chip integration: one hardened ASAP7 block at 1.0 GHz that the
 chip abuts eight times in a row, with the views and notes needed to place and time the row. The
 block takes a 1,024-bin histogram every 5,000 cycles on its histogram chain, corrects it for
@@ -8,10 +119,10 @@ pile-up, runs eight Richardson-Lucy iterations against a pulse kernel, and sends
 strongest echoes east on its result chain. A 500 MHz AXI4-Lite slave loads the kernel table.
 
 Contents
---------
+~~~~~~~~
 
 The release is the repository at the commit that its release run built, and the views that
-``make handoff`` builds from it. No view is kept in the repository.
+``make handoff-1.0`` builds from it (``make handoff`` in that commit). No view is kept in the repository.
 
 =============================  ================================================================
 Deliverable                    Where
@@ -32,14 +143,14 @@ The integration notes give each view's corner, mode, maker and check, and everyt
 needs at the row's level: abutment, clocks, power, resets and test.
 
 Rebuilding the views
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 Every view is rebuilt from the committed files by make, in an empty build folder:
 
 ==========================  ===================================================================
 Command                     Result
 ==========================  ===================================================================
-``make handoff``            the final database and GDS, then every view
+``make handoff-1.0``        the final database and GDS, then every view
 ``make views_SS``           the SS views, the abstract, the netlist and the func SDC (likewise
                             views_TT and views_FF for their corner's views and SPEF)
 ``make views_shift``        the shift SDC
@@ -52,7 +163,7 @@ OpenROAD runs at 8 threads. At that count a rebuild repeats every database byte 
 GDS, SPEF and SDC differ only in the dates in their headers.
 
 Status
-------
+~~~~~~
 
 Release 1.0 is signed off at commit 1851640. Its release run, run 20 of the run records, was one
 clean ``make signoff SIGNOFF_ARGS=--release`` of that commit in a fresh clone, into an empty build
@@ -62,7 +173,7 @@ check. The figures below are that run's. Its databases and Liberty views are byt
 of runs 16 and 19.
 
 Targets
--------
+~~~~~~~
 
 =========================================  ==============  ==================================================
 Target                                     Limit           Run 20
@@ -88,7 +199,7 @@ Scan                                       eight chains    7,100 flops, 7,116 bi
 =========================================  ==============  ==================================================
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 The SRAMs are empty cells in the GDS, with typical timing views only, so their paths carry a
 wider derate and their power is an estimate. Sign-off's DRC samples 57 of the die's 285 windows a

@@ -32,6 +32,7 @@ Run  Stage reached          Netlist         WNS (ps)  TNS (ps)     Hold    Overf
 22   leakage ECO, stage     run 20          +25.1     0            +8.2    --        --      9,383       --
 23   make signoff, ECO      commit 00d81a2  +25.1     0            +8.6    --        0       9,383       71,113
 24   leakage ECO, stage     run 20          +25.1     0            +8.6    --        --      9,383       --
+25   rebuild, ECO record    commit 0cdaafe  +25.1     0            +8.6    0         0       9,383       71,113
 ===  =====================  ==============  ========  ===========  ======  ========  ======  ==========  =======
 
 Area is the design area with the macros (4,575 um2); cells include 3,081 taps and the seven
@@ -545,6 +546,90 @@ A sign-off run of the ECO configuration with --record on this database passed ev
 the goals and was cut off in the faults group when the machine was shut down. It wrote no row, and
 the build folder went with the machine.
 
+Run 25: rebuild from an empty folder and the ECO's record
+---------------------------------------------------------
+
+The build folder of runs 20 to 24 went with the machine, so run 25 built everything again from the
+committed files (commit 0cdaafe's flow) into an empty folder at eight threads: ``make final``,
+then ``make -j 4 views shift_sim`` and ``make -j 4 leakage``. It took 2 h 25 min (8,671 s), about
+half of run 19's 4 h 13 min on the same kind of machine with the same tool versions, mostly in
+detailed routing. Stage times (s)::
+
+    synth 77, floorplan 25, global_place 524, place 131, cts_trunk 21, cts_gated 101, cts_hold 55,
+    cts 101, global_route 238, route 2,451, eco 1,929, eco_spef 28, eco_second 1,825, final 39,
+    views SS / TT / FF / shift 231 / 229 / 225 / 18 side by side, shift_sim 343;
+    leakage_eco 347, leakage_final 34, views 239 / 243 / 245 / 20, shift_sim 353
+
+The ECO stage's report on the rebuilt block equals run 24's line for line (run 24 ran on run 20's
+own database): the same 13 rounds, 53,419 swaps and setup WNS +25.15 ps. The eight project checks on
+the ECO database (``make signoff-checks-leakage``) passed with every figure of run 24, and the
+shift simulation of the ECO netlist passed 7,116 bits. Run 20's files could not be compared byte for
+byte, since they were lost with the machine. A whole sign-off run of the block configuration on
+run 25's block (``signoff run signoff/tench_rld.toml -j 4`` into a folder of its own) printed
+SIGNOFF PASS (30 passed; not applicable: frozen, antenna, rebuilt, levels) with faults 9 of 9 and
+record 21 of 21, and each of its 19 recorded figures equals run 20's at the record's precision
+(setup +35.395 ps, hold +4.331 ps, power 29.9436 mW, wire length 292,340 um, 37,067 timed
+endpoints, cell area 9,383.32 um2). That is a comparison of figures, not of bytes. The sums of run 25's databases, layouts
+and views are in runs/excerpts/run25_checksums.txt (scripts/build_checksums.py, which leaves out
+the dates in the GDS, SPEF and SDC files; before use it was seen to fail on a changed SPEF line and a
+missing database in a test tree), so that the release run can be compared with them byte for byte.
+
+``signoff run signoff/tench_rld_leakage.toml -j 8 --record`` then signed off the ECO configuration
+and wrote its 19 figures to runs/signoff.csv::
+
+    SIGNOFF PASS tench_rld_leakage: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+frozen passed 26 of 26 (cells_added, cells_removed, cells_moved and nets_rerouted 0,
+cells_resized 53,419, every metal and via layer unchanged), the goals 14 of 14, faults 8 of 8
+(2,191 s), and record was not applicable because the run wrote it. A release run can't write the
+record (sign-off refuses ``--release`` with ``--record``), and it compares its figures with the
+record, so release 1.1's release run could not start before this run. Excerpt:
+runs/excerpts/run25_signoff_leakage.txt.
+
+Before and after, each figure measured the same way on both databases (sign-off's unless a check
+is named; leakage and power at SS in func mode, with the full-load window's activity unless said):
+
+==========================================  =======================  =======================
+Figure                                      Release 1.0 (run 20)     Leakage ECO (run 25)
+==========================================  =======================  =======================
+Logic cells LVT / RVT / SLVT                66,489 / 4,527 / 97      13,070 / 57,946 / 97
+Standard-cell leakage (check_leakage)       0.7181 mW                0.2626 mW (-63.4%)
+Standard-cell leakage, workload activity    0.8595 mW                0.3116 mW (-63.7%)
+of which clock tree                         0.0560 mW                0.0560 mW
+of which sequential                         0.1665 mW                0.0443 mW
+of which combinational                      0.6371 mW                0.2113 mW
+SRAM leakage                                0.9023 mW                0.9023 mW
+Full-load cell power (check_power_ratio)    14.580 mW                13.480 mW
+Idle cell power (check_power_ratio)         1.968 mW                 1.308 mW
+Idle over full load                         13.5%                    9.7%
+Block power, SRAMs at 1.5 mW each           29.94 mW                 28.84 mW
+Leakage in sign-off's power                 1.762 mW                 1.214 mW
+Setup WNS func SS / TT / FF (ps)            +35.4 / +195.1 / +279.9  +25.1 / +195.9 / +280.7
+Setup WNS shift SS (ps)                     +4,829.4                 +4,852.9
+Hold WNS func SS / TT / FF (ps)             +17.5 / +11.3 / +5.6     +24.1 / +16.1 / +8.6
+Hold WNS shift SS / TT / FF (ps)            +17.5 / +11.3 / +4.3     +22.8 / +16.1 / +8.6
+TNS, setup and hold, every mode and corner  0                        0
+Worst data slew at SS (limit 320 ps)        269 ps                   308.9 ps
+Clock insertion clk, aclk at SS             297.9, 326.0 ps          297.9, 325.9 ps
+Clock skew clk, aclk at SS                  53.8, 12.8 ps            53.8, 12.7 ps
+Clock pin slew at TT (limit 60 ps)          54.9 ps                  54.6 ps
+Static IR drop                              0.54%                    0.52%
+Liberty views, worst view - block           +0.8 ps                  +1.0 ps (earliest, SS)
+Latest output at SS (s_axi_rdata[22])       426.9 ps                 475.1 ps
+Hop setup at SS, hold at FF (early view)    +229.2, +74.7 ps         +154.4, +90.5 ps
+Frozen: added, removed, moved, rerouted     --                       0, 0, 0, 0
+Frozen: resized                             --                       53,419
+==========================================  =======================  =======================
+
+The group rows are scripts/report_leakage.tcl's (runs/excerpts/leakage_before.txt and
+leakage_after.txt); the clock tree group holds the cells that the ECO keeps. The worst data slew
+is the ECO stage's report (u_fill0.macro_wdata[38]$_DFF_P_/D). The clock insertion and skew are
+check_clock_tree's. The functional SDC of the ECO's views names kern_wdata[34] in place of
+kern_wdata[32] as the AXI ports' reference register, the aclk register nearest aclk's mean
+arrival at SS (320.1 ps in check_clock_tree on both databases), so the nearest register changed
+while the mean did not move by 0.1 ps. The ECO's shift SDC equals the block's but for the date, and
+its abstract equals the block's byte for byte.
+
 Survivor proofs
 ---------------
 
@@ -567,6 +652,10 @@ For the RL survivors the region on the gated clock (u_rl, u_picker and the gate)
 the SRAM read words are inputs shared by both copies. The lemma stages prove that each estimate
 write comes 25 RL clock edges after its read and that nothing is in flight while the engine is
 idle. The bounded search on the plain miter reached 23 frames with no difference, and pdr on the
-strengthened miter (6,332 latches, 94,372 AND nodes) stopped at its limit in frame 2. So survivors
-30 and 15 stay open, caught only by the row bench.
+strengthened miter (6,332 latches, 94,372 AND nodes) stopped at its limit in frame 2. During run 25
+the proof of survivor 30 ran again with a limit of 13,000 s (``PROOF_LIMIT=13000 bash
+tests/proofs/run.sh rl_state2_high``): every lemma stage proved again, and pdr reached frame 12
+and stopped undecided at 12,708 s. So survivors 30 and 15 stay open, caught only by the row bench;
+a longer limit alone did not close them. The next attempt would give pdr an invariant that relates
+the two copies' RL state while the engine is idle; no such invariant has been written yet.
 

@@ -10,12 +10,27 @@ AXI4-Lite slave loads the kernel table. The chip abuts eight copies west to east
 
 ## Status
 
+Release 1.1 is **not signed off yet**. It is release 1.0's block with lower leakage: a scripted
+ECO (flow/tench_rld/eco_leakage.tcl) swaps 53,419 LVT logic cells of release 1.0's routed database
+for their RVT twins, where setup at SS keeps a 25 ps guard, and changes nothing else. Standard-cell
+leakage at SS falls from 0.7181 to 0.2626 mW, 63.4% less (target: at least 40%). Run 25 rebuilt
+the block and the ECO from the committed files into an empty build folder and signed off the ECO configuration with --record:
+SIGNOFF PASS (30 passed; record not applicable, since that run wrote it), without the release bars.
+The eight project checks of release 1.1 passed on the ECO database. Its release run, one `make
+signoff SIGNOFF_ARGS=--release` in a fresh clone, has not been made: it needs the ECO
+configuration's figures in runs/signoff.csv, which run 25 wrote, and takes about four hours on
+this machine. The release notes
+(doc/release_notes.rst) give the figures before and after and how to rebuild the views.
+
 Release 1.0 is **signed off** at commit 1851640. Its release run (run 20 in runs/README.rst) was
 one `make signoff SIGNOFF_ARGS=--release` in a fresh clone of that commit, into an empty build
 folder. It rebuilt the block to GDS with both ECO rounds, wrote every view, and printed SIGNOFF
 PASS under the release bars (30 passed; not applicable: frozen, antenna, rebuilt, levels), with
-every project check passing. Later commits add run records, documents and proof scripts, and
-change no RTL, testbench, test vector, constraint, flow script, check or sign-off configuration. The release notes are in doc/release_notes.rst.
+every project check passing. The commits after it leave the block's RTL, testbench, vectors,
+constraints, flow scripts and checks as they were, so `make` still builds release 1.0's databases
+(run 25 rebuilt them in an empty folder; the block configuration printed SIGNOFF PASS on them and
+its 19 recorded figures equal run 20's, while run 20's files, lost with the previous machine, could
+not be compared byte for byte).
 
 The RTL is frozen and the outline fixed (plan, "Floorplan"). The block is routed to GDS with no
 router violation. Its final database is run 14's routed block after two scripted ECO rounds
@@ -23,9 +38,36 @@ router violation. Its final database is run 14's routed block after two scripted
 sat far from their sinks, and a port buffer and a repeater on scan_mode. Sign-off reads the block
 flat; flat timing across a hierarchy does not apply, since the block is one level.
 
-The figures below are the release run's. Its databases and views are byte for byte those of run
-16 (the GDS, SPEF and SDC apart from the dates in their headers), so the sign-off figures equal
-run 16's (runs/signoff.rst). Open items are listed under the table.
+### Release 1.1 targets (run 25, not a release run)
+
+Run 25's figures on the ECO database: sign-off's from `signoff run signoff/tench_rld_leakage.toml
+--record` (SIGNOFF PASS without the release bars) and the project's checks from `make
+signoff-checks-leakage`. Each release 1.0 target below holds on the ECO database too, with the
+figures given here where they moved.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Standard-cell leakage at SS, func mode | at least 40% below release 1.0 | 0.2626 mW against 0.7181 mW, 63.4% less | check_leakage, run 25 |
+| Setup WNS at SS, every mode | at least +20 ps | +25.1 ps (func), +4,852.9 ps (shift) | sign-off goals, run 25 |
+| Hold WNS at FF, every mode | no worse than release 1.0 (+5.6 func, +4.3 shift) | +8.6 ps (func), +8.6 ps (shift) | sign-off goals, run 25 |
+| Only masters change | 0 added, removed, moved, rerouted | 0, 0, 0, 0; 53,419 cells resized; every metal and via layer unchanged | sign-off frozen, run 25 |
+| Clock insertion, skew (clk, aclk) at SS | 350 / 420 ps, 80 ps | 297.9, 325.9 ps; 53.8, 12.7 ps | check_clock_tree, run 25 |
+| Clock pin slew at TT | 60 ps | 54.6 ps | sign-off clocks, run 25 |
+| Data slew at every corner | 320 ps | 308.9 ps at SS | ECO stage report, run 25 |
+| Idle over full-load cell power | at most 15% | 9.7% (1.308 of 13.480 mW) | check_power_ratio, run 25 |
+| Static IR drop per rail | 3% | 0.52% (VDD), 0.34% (VSS) | sign-off ir, run 25 |
+| SLVT share | at most 32% | 0.14% | check_vt_mix, run 25 |
+| Liberty models SS, TT, FF, rebuilt from the ECO database | within 10 ps | within 1.0 ps on 620 arcs a corner | check_liberty, run 25 |
+| Chain hops between abutting copies | met | setup +154.4 ps (SS), hold +90.5 ps (FF, early view) | check_abutment, run 25 |
+| Outline, pin pairs, scan | as release 1.0 | 10 of 10 floorplan checks, 99 of 99 pairs; shift simulation of the ECO netlist passes 7,116 bits | check_floorplan, shift_sim, run 25 |
+| Four-state outputs after reset | none unknown | none in 400 cycles | four_state_sim, run 25 |
+| Whole-block power, SRAMs at 1.5 mW each | -- | 28.84 mW (release 1.0: 29.94 mW) | sign-off power, run 25 |
+
+### Release 1.0 targets (run 20, its release run)
+
+Run 20's databases and views are byte for byte those of run 16 (the GDS, SPEF and SDC apart from
+the dates in their headers), so the sign-off figures equal run 16's (runs/signoff.rst). Open
+items are listed under the table.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
@@ -80,11 +122,11 @@ timing views only. Idle power of the whole block, SRAMs included, is not measure
 | models/ | simulation models of the two SRAM macros |
 | model/ | bit-exact Python reference model, its tests, the table and vector generators |
 | tests/cases/ | vectors written by model/gen_cases.py |
-| tb/ | top-level testbench and kit-cell models for the project's own simulations |
+| tb/ | top-level testbench, kit-cell models for the project's own simulations, and the pending list (tb/pending, empty) |
 | constraints/ | SDC of the func and shift modes |
 | flow/ | Tcl flow library (flow/lib) and the block's stage scripts (flow/tench_rld) |
 | scripts/ | the project's own checks and the layout renderer |
-| signoff/ | sign-off configuration, the specification's limits and the pending list |
+| signoff/ | sign-off configurations of the block and the leakage ECO, with the specification's limits |
 | doc/ | specification, interface, integration notes, design review and release notes (reStructuredText) |
 | runs/ | run table, run records, report excerpts and layout pictures |
 
@@ -92,15 +134,15 @@ timing views only. Idle power of the whole block, SRAMs included, is not measure
 
 The project needs the machine's `signoff` command, which is its sign-off, and OpenROAD 26Q2,
 OpenSTA, Yosys 0.69 with read_slang, Verilator 5.046, Icarus 13, KLayout and the ASAP7 platform of
-OpenROAD-flow-scripts in `$FLOW_HOME`. Only SIGNOFF PASS from `signoff run signoff/tench_rld.toml`
-counts as signed off. Python 3.11 with pytest runs the model's tests.
+OpenROAD-flow-scripts in `$FLOW_HOME`. Only SIGNOFF PASS from `signoff run signoff/tench_rld.toml` (release 1.0) and
+`signoff run signoff/tench_rld_leakage.toml` (release 1.1) counts as signed off. Python 3.11 with pytest runs the model's tests.
 
 ## Build and test
 
 The test command is `make ci`, which `.ci/run` calls after installing pytest. It runs the
-model's tests, `signoff run --only lock,design,bench,coverage,mutants`, the row bench of three
-instances, the flow through global placement, `signoff run --early` on the placed database and
-the floorplan check.
+model's tests, `signoff run --only lock,design,bench,coverage,mutants`, the lock and design groups
+of the leakage ECO's configuration, the row bench of three instances, the flow through global
+placement, `signoff run --early` on the placed database and the floorplan check.
 
 `make` builds every stage from the committed files into `build/tench_rld` (a stage reruns only
 when the content of its inputs changes): synthesis, floorplan, placement, the clock tree in four
@@ -109,4 +151,13 @@ database and GDS, the views (one corner a session) and the shift simulation. Ope
 threads, and at that count a rebuild repeats the databases byte for byte (runs 17 and 19). `make
 signoff` runs the whole sign-off and the project's own checks on the result, side by side, and
 `make signoff SIGNOFF_ARGS=--release` applies the release bars. In run 19 the build took 4 h 13 min on 15 cores, most
-of it in the three detailed routes (route 70 min, each ECO round about 65).
+of it in the three detailed routes (route 70 min, each ECO round about 65); run 25 took 2 h 25 min
+for the block and the leakage ECO together.
+
+Release 1.1 adds the leakage ECO (flow/tench_rld/eco_leakage.tcl) on the block's final database,
+into `build/tench_rld_leakage`: `make leakage` builds its database, GDS, views and shift
+simulation, and `make handoff` builds release 1.1's views (`make handoff-1.0` builds release 1.0's).
+`make signoff` signs off both configurations, signoff/tench_rld.toml and
+signoff/tench_rld_leakage.toml, and runs the project's checks on both databases. `make checksums`
+writes SHA-256 sums of both builds' databases, layouts and views (dates left out), and
+`CHECKSUMS_REF=runs/excerpts/run25_checksums.txt` compares them with run 25's.
