@@ -18,10 +18,12 @@ records rebuilt the block and the ECO from the committed files into an empty bui
 2 h 25 min at 8 threads. The ECO configuration printed SIGNOFF PASS on its
 database with --record (30 passed; record not applicable, since that run wrote it; no release
 bars), the block configuration printed SIGNOFF PASS on the rebuilt block, and the eight project
-checks passed on the ECO database. Its figures, now in runs/signoff.csv, are those below.
-The release run, one ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone into an empty build
-folder, is the next step; sign-off compares its figures with that record, so it could not start
-before the record was written.
+checks passed on the ECO database. Its figures, now in runs/signoff.csv, are those below. Run 26
+then ran ``make signoff SIGNOFF_ARGS=--release`` in run 25's build, with every stage kept: both
+configurations printed SIGNOFF PASS under the release bars, the ECO's record included, and every
+project check passed on both databases. The release run, one ``make signoff
+SIGNOFF_ARGS=--release`` in a fresh clone into an empty build folder, is the next step; sign-off
+compares its figures with the record, so it could not start before the record was written.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~

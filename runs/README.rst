@@ -33,6 +33,7 @@ Run  Stage reached          Netlist         WNS (ps)  TNS (ps)     Hold    Overf
 23   make signoff, ECO      commit 00d81a2  +25.1     0            +8.6    --        0       9,383       71,113
 24   leakage ECO, stage     run 20          +25.1     0            +8.6    --        --      9,383       --
 25   rebuild, ECO record    commit 0cdaafe  +25.1     0            +8.6    0         0       9,383       71,113
+26   make signoff, release  run 25's build  +25.1     0            +8.6    0         0       9,383       71,113
 ===  =====================  ==============  ========  ===========  ======  ========  ======  ==========  =======
 
 Area is the design area with the macros (4,575 um2); cells include 3,081 taps and the seven
@@ -629,6 +630,25 @@ kern_wdata[32] as the AXI ports' reference register, the aclk register nearest a
 arrival at SS (320.1 ps in check_clock_tree on both databases), so the nearest register changed
 while the mean did not move by 0.1 ps. The ECO's shift SDC equals the block's but for the date, and
 its abstract equals the block's byte for byte.
+
+Run 26: make signoff with the release bars in run 25's build
+------------------------------------------------------------
+
+With the ECO's record committed (a150057), one ``make signoff SIGNOFF_ARGS=--release`` ran in the
+working build of run 25. Every build stage was kept, so the command only signed off both
+configurations and ran the project's checks on both databases. It exited 0 after 4,171 s::
+
+    SIGNOFF PASS tench_rld: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    signoff-checks: 0 failed
+    SIGNOFF PASS tench_rld_leakage: 31 passed; not applicable: antenna, rebuilt, levels
+    signoff-checks-leakage: 0 failed
+
+Both reports say release true. The ECO configuration's record passed 21 of 21 against the rows of
+run 25, frozen 26 of 26 and faults 8 of 8 (2,716 s); the block's record passed 21 of 21 and faults
+9 of 9. The block's checks took 2,306 s and the ECO's 1,813 s, beside the two sign-off runs. This is
+not release 1.1's release run: the build was made by separate commands before the record was
+committed, in the working checkout, not by one command in a fresh clone. It shows that nothing
+else stands in that run's way. Excerpt: runs/excerpts/run26_make_signoff_release.txt.
 
 Survivor proofs
 ---------------

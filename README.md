@@ -16,10 +16,11 @@ for their RVT twins, where setup at SS keeps a 25 ps guard, and changes nothing 
 leakage at SS falls from 0.7181 to 0.2626 mW, 63.4% less (target: at least 40%). Run 25 rebuilt
 the block and the ECO from the committed files into an empty build folder and signed off the ECO configuration with --record:
 SIGNOFF PASS (30 passed; record not applicable, since that run wrote it), without the release bars.
-The eight project checks of release 1.1 passed on the ECO database. Its release run, one `make
-signoff SIGNOFF_ARGS=--release` in a fresh clone, has not been made: it needs the ECO
-configuration's figures in runs/signoff.csv, which run 25 wrote, and takes about four hours on
-this machine. The release notes
+With that record committed, run 26 ran `make signoff SIGNOFF_ARGS=--release` in run 25's build:
+both configurations printed SIGNOFF PASS under the release bars (block 30 passed, ECO 31 passed,
+record included), and every project check passed on both databases. Release 1.1's release run,
+one `make signoff SIGNOFF_ARGS=--release` in a fresh clone into an empty build folder, has not been
+made yet; it takes about four hours on this machine. The release notes
 (doc/release_notes.rst) give the figures before and after and how to rebuild the views.
 
 Release 1.0 is **signed off** at commit 1851640. Its release run (run 20 in runs/README.rst) was
