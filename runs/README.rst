@@ -41,7 +41,8 @@ macros from run 4 on. The placed runs sit at 54% utilisation. Run 16's figures a
 (cell area without the macros; placed cells with taps and macros, without fill), and its slack is
 the worst over both modes and every corner. From run 21 on, the runs are of release 1.1's
 leakage ECO on run 20's database; run 21's figures are its first trial's, and runs 22 and 23 give
-sign-off's slack on the ECO database.
+sign-off's slack on the ECO database. Runs 25 and 26 are of a rebuild of the block and the ECO from
+an empty folder.
 
 Run 4: scan_en timed at 1 GHz
 -----------------------------

@@ -21,7 +21,7 @@ both configurations printed SIGNOFF PASS under the release bars (block 30 passed
 record included), and every project check passed on both databases. Release 1.1's release run,
 one `make signoff SIGNOFF_ARGS=--release` in a fresh clone into an empty build folder, has not been
 made yet; it takes about four hours on this machine. The release notes
-(doc/release_notes.rst) give the figures before and after and how to rebuild the views.
+(Tench-RLD release notes, Release 1.1) give the figures before and after and how to rebuild the views.
 
 Release 1.0 is **signed off** at commit 1851640. Its release run (run 20 in runs/README.rst) was
 one `make signoff SIGNOFF_ARGS=--release` in a fresh clone of that commit, into an empty build
