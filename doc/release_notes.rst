@@ -105,8 +105,8 @@ Known limitations
 ~~~~~~~~~~~~~~~~~
 
 Release 1.0's limitations stand: empty SRAM cells with typical timing views only, DRC sampled in
-windows, no LVS deck, one extraction for the three SPEF files, and the RL clock gate checked in
-idle only by the row bench. The ECO adds these. The worst data slew at SS is 308.9 ps against the
+windows, no LVS deck, one extraction for the three SPEF files, and the RL clock gate tested in
+idle only by the row bench (a proof now shows that holding it open changes no output). The ECO adds these. The worst data slew at SS is 308.9 ps against the
 limit of 320 ps. The ECO swapped by its own timing, which read its parasitics from the block's
 views; sign-off re-extracts and agreed within 0.01 ps. Leakage figures are the kit's Liberty tables
 summed by OpenSTA, not a measurement. Idle power of the whole block, SRAMs included, is still not
@@ -208,6 +208,7 @@ wider derate and their power is an estimate. Sign-off's DRC samples 57 of the di
 draw, and two draws found no violation in the judged rules. ASAP7 has no LVS deck, so LVS traces
 metal and vias to the cells' pins without extracting devices. The three SPEF files are one
 extraction, since the platform has one set of RC rules. The RL engine's clock gate is checked in
-idle only by the row bench, because no port shows it, and a proof that holding it open changes no
-output is undecided after 30 minutes (tests/proofs). Idle power of the whole block, SRAMs
+idle only by the row bench, because no port shows it. A proof that holding it open changes no
+output was undecided at release 1.0 and was completed later by k-induction (tests/proofs), on the
+same RTL. Idle power of the whole block, SRAMs
 included, is not measured.

@@ -676,7 +676,42 @@ idle. The bounded search on the plain miter reached 23 frames with no difference
 strengthened miter (6,332 latches, 94,372 AND nodes) stopped at its limit in frame 2. During run 25
 the proof of survivor 30 ran again with a limit of 13,000 s (``PROOF_LIMIT=13000 bash
 tests/proofs/run.sh rl_state2_high``): every lemma stage proved again, and pdr reached frame 12
-and stopped undecided at 12,708 s. So survivors 30 and 15 stay open, caught only by the row bench;
-a longer limit alone did not close them. The next attempt would give pdr an invariant that relates
-the two copies' RL state while the engine is idle; no such invariant has been written yet.
+and stopped undecided at 12,708 s. A longer limit alone did not close them.
+
+A one-step induction check on the old strengthened miter showed why. It found an unreachable state
+with the gold copy in IDLE, its clock stopped and ``corr_release`` set, which the mutant clears
+there, so a port differs in the next cycle. The strengthening only asked such flags to match once
+the gold clock had run for their depth, so it was not inductive. Two changes to tests/proofs make it
+so. An idle stage proves on the gold copy, under the earlier lemmas, that the buffer release, packet
+write, point done, pass valid, picker done and picker insert flags are low in IDLE, and that an
+insert comes at least 30 RL clock edges after the gate opened. Ten control flags of the region must
+then match in every cycle. The miter stage keeps its bounded search on the plain miter and then runs
+k-induction (ABC ``ind`` over two frames, with a two-frame bounded search from reset as its base
+case). ``tests/proofs/run.sh`` with the default limit, on the RTL of commit cf0b162 (unchanged since
+1851640), ran all five mutants in one command in 1,071 s, with its scratch folder under
+/var/cache::
+
+    PASS rl_state2_high: no output of the block changes
+    PASS rl_gate_enable_high: no output of the block changes
+    PASS picker_rise1_high: no output of the block changes
+    FAIL rl_enable_low: counterexample, see /var/cache/tench-rld/proofs/lead27/rl_enable_low
+    FAIL picker_rise1_low: counterexample, see /var/cache/tench-rld/proofs/lead27/picker_rise1_low
+
+=======================================  ==============================================  =======
+Mutant                                   Verdict                                         Seconds
+=======================================  ==============================================  =======
+survivor 30, RL state[2] held at 1       proved (induction step 95 s on 6,333 latches)    378
+seed 1 survivor 15, RL gate enable at 1  proved, as survivor 30                          403
+survivor 28, picker rise1 held at 1      proved, as before                               131
+control: RL enable held at 0             counterexample in frame 2 (pkt_reserve, idle)    156
+control: picker rise1 held at 0          counterexample in frame 5 (echo_value)           2
+=======================================  ==============================================  =======
+
+The bounded search on the plain miter reached 27 frames with no difference before the induction.
+Two wrong claims were each run once on survivor 30 and not kept: a false idle lemma (the gate never
+open in IDLE) failed the idle stage in frame 1, and a flag that really differs in idle
+(``u_rl.corr_addr``, which the mutant clears) left the induction step undecided. So survivors 30
+and 15 change no output of the block, and every survivor of both draws is now either caught or
+proved equivalent. The row bench still is the only test that sees the extra clock edges, which cost
+power in idle but no function.
 

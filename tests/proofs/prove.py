@@ -71,7 +71,29 @@ PROBES = [
     ("u_picker.compare_last", "probe_compare_last"),
     ("u_picker.flush", "probe_flush"),
     ("u_picker.settle", "probe_settle"),
+    ("u_rl.u_pass.pass_valid", "probe_pass_valid"),
+    ("u_picker.done", "probe_done"),
+    ("u_picker.insert_valid", "probe_insert_valid"),
 ]
+
+# Flags of the RL region that the lemmas hold low whenever the gold clock stops, so that gold and
+# mutant flags must match in every cycle
+FLAGS = [
+    "u_rl.kern_fetch",
+    "u_rl.corr_ce",
+    "u_rl.est0_ce",
+    "u_rl.est1_ce",
+    "u_rl.pkt_write",
+    "u_rl.point_done",
+    "u_rl.corr_release",
+    "u_rl.u_pass.pass_valid",
+    "u_picker.compare_valid",
+    "u_picker.insert_valid",
+]
+
+# Comparison flops of the gold picker, left free in the idle stage to keep the datapath out of its
+# cone
+PICKER_COMPARES = ["rise0", "fall0", "rise1", "fall1", "above0", "above1"]
 
 
 def run(command, log, timeout=None):
@@ -144,14 +166,17 @@ write_rtlil {path}
 """
 
 
-def flatten_script(reads, top, out, name, drop=()):
+# Only the strengthened miter keeps the assumption wire, which it reads as the guard of its checks.
+# Elsewhere it would keep every flop behind the idle lemmas in the model.
+def flatten_script(reads, top, out, name, drop=(), guard=False):
     drops = "".join(f"delete -port {top}/w:{port}\n" for port in drop)
+    unkeep = "w:differs_*" if guard else "w:differs_* w:assumptions_hold"
     return f"""{reads}
 hierarchy -check -top {top}
 proc
 flatten
 hierarchy -top {top}
-{drops}setattr -unset keep w:differs_*
+{drops}setattr -unset keep {unkeep}
 opt_clean
 write_json {out}/{name}_flat.json
 dffunmap
@@ -388,8 +413,9 @@ def flop_depths(netlist, top, prefix):
 
 # Strengthening
 # Gold and mutant flops must match wherever the gold RL clock has run for at least the flop's
-# depth, because both copies then clocked the same values through every stage. The miter asserts
-# this next to its outputs, so that pdr starts from these clauses.
+# depth, because both copies then clocked the same values through every stage. Flops in loops and
+# the flags in FLAGS must match in every cycle. The miter asserts this next to its outputs, and the
+# two together are inductive.
 def add_strengthening(text, groups, depth, counter, guard):
     lines = text.split("\n")
     wires, added, checks = [], [], []
@@ -623,6 +649,12 @@ sim -r {out}/{name}.yw -scope {top} -vcd {out}/{name}.vcd
     return vcd_values(out / f"{name}.vcd", prefix)
 
 
+# Frames of k-induction
+# ABC's ind unrolls this many frames, and the step case of the strengthened region miter already
+# holds over two. The base case is a bounded search from reset over as many frames.
+INDUCTION_DEPTH = 2
+
+
 def abc(out, name, limit, steps):
     """Run the engines on one model within the limit, then give the verdict, the failing output and the frame."""
     deadline = time.time() + limit
@@ -630,6 +662,8 @@ def abc(out, name, limit, steps):
         left = max(int(deadline - time.time()), 1)
         solve = {
             "bmc": f"bmc3 -F 40 -T {min(120, left)}",
+            "base": f"bmc3 -F {INDUCTION_DEPTH} -T {left}",
+            "step": f"orpos; ind -F {INDUCTION_DEPTH} -T {left} -v",
             "pdr": f"pdr -T {left}",
             "reach": f"reach -B 20000000 -F 200000 -T {left}",
         }[step]
@@ -640,7 +674,9 @@ def abc(out, name, limit, steps):
         except subprocess.TimeoutExpired:
             return "undecided", None, None
         text = log.read_text()
-        if step != "bmc" and re.search(r"^Property proved|^The miter is proved unreachable", text, re.M):
+        if step in ("pdr", "reach") and re.search(r"^Property proved|^The miter is proved unreachable", text, re.M):
+            return "proved", None, None
+        if step == "step" and re.search(r"^Networks are equivalent", text, re.M):
             return "proved", None, None
         failed = re.search(r"Output (\d+) of miter .* was asserted in frame (-?\d+)", text)
         if failed:
@@ -650,16 +686,22 @@ def abc(out, name, limit, steps):
                 if len(fields) >= 3 and fields[0] == "output":
                     outputs[int(fields[1])] = fields[-1]
             return "counterexample", outputs.get(int(failed.group(1)), failed.group(1)), int(failed.group(2))
+
+        # The step case only counts once the base case has covered its frames
+        if step == "base":
+            covered = re.search(r"No output asserted in (\d+) frames", text)
+            if not covered or int(covered.group(1)) < INDUCTION_DEPTH:
+                return "undecided", None, None
     return "undecided", None, None
 
 
 def check(out, name, top, reads, copies, deadline, engine="pdr", drop=(), strengthen=False):
     """Build one AIGER model, run the engines until the deadline, and describe a failure from its replay."""
-    yosys(out, name, flatten_script(reads, top, out, name, drop))
+    yosys(out, name, flatten_script(reads, top, out, name, drop, strengthen))
     text, groups = share_power_up((out / f"{name}_flat.il").read_text(), copies)
     if strengthen:
-        # A short bounded search on the plain miter first, since pdr finds a deep counterexample
-        # slowly on the large miters and the strengthening would fail ahead of the outputs
+        # A bounded search on the plain miter first, where a difference shows as a real trace. On
+        # the strengthened miter it would show as a failed strengthening or an abstract trace.
         concrete = f"{name}_concrete"
         (out / f"{concrete}_shared.il").write_text(text)
         yosys(out, f"{concrete}_aiger", aiger_script(top, out, concrete))
@@ -670,6 +712,12 @@ def check(out, name, top, reads, copies, deadline, engine="pdr", drop=(), streng
             return verdict, f"output {output} in frame {frame}: {' '.join(signals) or 'replay shows no signal'}"
 
         depth = flop_depths(out / f"{name}_flat.json", top, copies[0])
+        for flag in FLAGS:
+            *instances, signal = flag.split(".")
+            cell = f"$flatten\\{copies[0]}." + "".join(f"\\{instance}." for instance in instances) + f"$driver${signal}"
+            if cell not in depth:
+                sys.exit(f"prove: no flop for the flag {flag}")
+            depth[cell] = 0
         text, checks = add_strengthening(text, [group for group in groups if len(group) == 2], depth,
                                          "\\running", "\\assumptions_hold")
         text, _ = abstract_products(text, copies)
@@ -680,7 +728,8 @@ def check(out, name, top, reads, copies, deadline, engine="pdr", drop=(), streng
     left = int(deadline - time.time())
     if left < 30:
         return "undecided", "no time left for the engine"
-    verdict, output, frame = abc(out, name, left, [engine] if strengthen else ["bmc", engine])
+    steps = ["base", "step"] if engine == "induction" else [engine]
+    verdict, output, frame = abc(out, name, left, steps if strengthen else ["bmc"] + steps)
     detail = ""
     if verdict == "counterexample":
         prefix = "ghost_" if output == "ghost_fails" else ("differs_" if copies else "fails_")
@@ -750,10 +799,21 @@ def main():
         reads = (f"read_rtlil {out}/gold.il\nread_rtlil {out}/mutant.il\n{cut}opt_clean\n"
                  f"read_verilog -sv {PROOFS}/rl_region_miter.sv")
         copies = ["u_gold", "u_mutant"]
+
         stages.append(dict(name="lemmas", top="tench_rl_region_miter", reads=reads, copies=copies,
-                           drop=["data_fails"], engine="reach"))
+                           drop=["data_fails", "idle_fails"], engine="reach"))
+
+        # Idle lemmas on the gold copy, with its picker comparisons free
+        free = ""
+        for signal in PICKER_COMPARES:
+            flop = f"gold/t:$dff gold/t:$dffe %u gold/w:u_picker.{signal} %ci1 %i"
+            free += f"select -assert-count 1 {flop}\ndelete {flop}\n"
+        idle_reads = (f"read_rtlil {out}/gold.il\nread_rtlil {out}/mutant.il\n{cut}{free}opt_clean\n"
+                      f"read_verilog -sv {PROOFS}/rl_region_miter.sv")
+        stages.append(dict(name="idle", top="tench_rl_region_miter", reads=idle_reads, copies=copies,
+                           drop=["data_fails", "lemma_fails"]))
         stages.append(dict(name="miter", top="tench_rl_region_miter", reads=reads, copies=copies,
-                           drop=["lemma_fails"], strengthen=True))
+                           drop=["lemma_fails", "idle_fails"], engine="induction", strengthen=True))
 
     verdict = "proved"
     for stage in stages:

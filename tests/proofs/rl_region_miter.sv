@@ -14,6 +14,7 @@ module tench_rl_region_miter (
   input  logic        pkt_grant,
   input  logic [15:0] cfg_threshold,
   output logic        lemma_fails,
+  output logic        idle_fails,
   output logic        data_fails
 );
 
@@ -65,6 +66,9 @@ module tench_rl_region_miter (
   logic        gold_compare_last, mutant_compare_last;
   logic        gold_flush, mutant_flush;
   logic        gold_settle, mutant_settle;
+  logic        gold_pass_valid, mutant_pass_valid;
+  logic        gold_done, mutant_done;
+  logic        gold_insert_valid, mutant_insert_valid;
 
   gold u_gold (
     .clk(clk),
@@ -113,7 +117,10 @@ module tench_rl_region_miter (
     .probe_compare_valid(gold_compare_valid),
     .probe_compare_last(gold_compare_last),
     .probe_flush(gold_flush),
-    .probe_settle(gold_settle)
+    .probe_settle(gold_settle),
+    .probe_pass_valid(gold_pass_valid),
+    .probe_done(gold_done),
+    .probe_insert_valid(gold_insert_valid)
   );
 
   mutant u_mutant (
@@ -163,7 +170,10 @@ module tench_rl_region_miter (
     .probe_compare_valid(mutant_compare_valid),
     .probe_compare_last(mutant_compare_last),
     .probe_flush(mutant_flush),
-    .probe_settle(mutant_settle)
+    .probe_settle(mutant_settle),
+    .probe_pass_valid(mutant_pass_valid),
+    .probe_done(mutant_done),
+    .probe_insert_valid(mutant_insert_valid)
   );
 
   // Edges since the gold RL clock last stopped
@@ -263,15 +273,31 @@ module tench_rl_region_miter (
 
   assign lemma_fails = powered && (quiet_fails || early_fails);
 
-  // Comparison, in traces that keep to the lemmas
+  // Idle lemmas, in traces that keep to the lemmas above
+  // The mutant clocks an idle engine, so every flag that it recomputes there must already be low in
+  // the gold copy. An insert is only ever made from a compare or a flush, and so comes later still.
   logic lemmas_held = 1'b1;
-  (* keep *) logic assumptions_hold;
+  logic idle_wrong;
 
   always_ff @(posedge clk) begin
     lemmas_held <= lemmas_held & ~lemma_fails;
   end
 
-  assign assumptions_hold = lemmas_held & ~lemma_fails;
+  assign idle_wrong = ((gold_state == 3'd0)
+                       && ((gold_corr_release != 2'd0) || gold_pkt_write || gold_event_done || gold_pass_valid
+                           || gold_done || gold_insert_valid))
+                    || (gold_insert_valid && (running < 6'd30));
+  assign idle_fails = powered && lemmas_held && !lemma_fails && idle_wrong;
+
+  // Comparison, in traces that keep to all lemmas
+  logic idle_held = 1'b1;
+  (* keep *) logic assumptions_hold;
+
+  always_ff @(posedge clk) begin
+    idle_held <= idle_held & ~idle_fails;
+  end
+
+  assign assumptions_hold = lemmas_held & ~lemma_fails & idle_held & ~idle_fails;
 
   assign data_fails = assumptions_hold
                     & (differs_corr_ce | differs_corr_addr | differs_est0_ce | differs_est0_request

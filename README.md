@@ -104,9 +104,9 @@ again. Survivor 28 changes nothing observable: a pdr proof of the picker against
 (tests/proofs/run.sh). Survivor 30 of the default draw and survivor 15 of the second only keep the
 RL clock running in idle. No port shows that, and sign-off's bench may not look inside the block,
 so the design's own bench cannot catch them; the row bench, which counts the gated clock's edges in
-idle, does. Their equivalence proof is **undecided**: its lemmas prove and a bounded search of 23
-cycles finds no difference, but the final pdr stage does not finish within 30 minutes, so these two
-stay open. The bench's vectors now hit exact ties, with even and odd
+idle, does. A proof by k-induction (tests/proofs/run.sh, 1,071 s for the three survivors and two
+controls) shows that neither changes any output of the block, so every survivor of both draws is
+either caught or proved equivalent (Tench-RLD runs, "Survivor proofs"). The bench's vectors now hit exact ties, with even and odd
 quotients, at every rounding point of the model in both lanes. Ties inside the reciprocal and the
 log interpolation are not targeted.
 

@@ -44,41 +44,68 @@ The proof runs in stages, and each stage's result is used by the ones after it.
 | timing_gold, timing_mutant | BDD reachability | every estimate write comes 25 RL clock edges after its read, and reads are never back to back |
 | fifo_shadow, fifo_age, fifo_pass | pdr, pdr, BDD reachability | under that timing, `tench_rl_pass` measures 25 for every write, whichever slot it pops |
 | lemmas | BDD reachability | on the gold copy, nothing is in flight in IDLE, RESERVE, PACKET and FINISH, and no pipeline flag is set before the gate has been open long enough to fill the stages ahead of it |
-| miter | bounded search, then pdr | no port differs, in traces that keep to the lemmas |
+| idle | bounded search, then pdr | under those lemmas, the gold copy's corrected buffer release, packet write, point done, pass valid, picker done and picker insert are low in IDLE, and an insert comes at least 30 RL clock edges after the gate opened |
+| miter | bounded search, then k-induction | no port differs, in traces that keep to the lemmas |
 
 The pass counter's time stamp runs on in the mutant while the gold copy is stopped, so the two
 copies hold different absolute times. The miter therefore puts the constant 25 in place of
 `pass_length` in both copies, which the fifo stages justify, since `pass_length` is only read when
 `pass_valid` is set.
 
+The idle stage leaves the gold picker's comparison flops (rise, fall and above) free, which keeps
+the datapath out of its model and allows more behaviour than the picker has.
+
 The final stage adds two aids that do not weaken it. Every flop pair must match once the gold clock
-has run for the flop's depth in the pipeline (flops in loops must always match), which is asserted
-as a second output. Products are free values, with the mutant's product equal to the gold one when
-the operands are equal, which allows more behaviour than the multipliers have. A counterexample is
-only reported from the bounded search on the plain miter.
+has run for the flop's depth in the pipeline, and flops in loops and the control flags in `FLAGS`
+of `prove.py` must match in every cycle. This is asserted as a second output. Products are free
+values, with the mutant's product equal to the gold one when the operands are equal, which allows
+more behaviour than the multipliers have.
+
+With the two lemma stages, this strengthening is inductive. While the gold clock is stopped the
+engine is in IDLE, and the mutant clocks it there. Its held registers keep their values, because
+every enable is a flag that the lemmas hold low, and its flags stay low, because each is computed
+from low flags. The pipeline registers do change, but nothing reads them before the gold clock has
+run for their depth again, which the early lemmas give. ABC's `ind` therefore proves the step case
+over two frames, and a bounded search over two frames from reset gives the base case. A
+counterexample is only reported from the bounded search on the plain miter, since a failure on the
+strengthened miter can come from the free products.
 
 ## Results
 
-From `run.sh` with the default limit, on the RTL of release 1.0 (run records, "Survivor proofs"):
+From `tests/proofs/run.sh` (899 s, exit 0) and `tests/proofs/run.sh rl_enable_low picker_rise1_low`
+(180 s, exit 1), both with the default limit, on the RTL of commit cf0b162. A second run of all five
+in one command gave the same verdicts in 1,071 s, with the RL survivors' miter stages at 268 and
+274 s:
 
 | Mutant | Verdict | Time | Engines |
 | --- | --- | --- | --- |
-| picker_rise1_high (survivor 28) | proved | 131 s | bounded search (12 frames), pdr |
-| rl_state2_high (survivor 30) | undecided, pdr at its limit in frame 2 of the miter stage | 1669 s | BDD reachability, pdr, bounded search (23 frames) |
-| rl_gate_enable_high (seed 1 survivor 15) | undecided, pdr at its limit in frame 2 of the miter stage | 1669 s | BDD reachability, pdr, bounded search (23 frames) |
+| picker_rise1_high (survivor 28) | proved | 129 s | bounded search (12 frames), pdr |
+| rl_state2_high (survivor 30) | proved | 395 s | BDD reachability, pdr, bounded search (27 frames), k-induction |
+| rl_gate_enable_high (seed 1 survivor 15) | proved | 374 s | BDD reachability, pdr, bounded search (27 frames), k-induction |
 | picker_rise1_low (control) | counterexample in frame 5 at `echo_value` | 2 s | bounded search |
-| rl_enable_low (control) | counterexample in frame 2 at `pkt_reserve` and `rl_idle` | 179 s | bounded search |
+| rl_enable_low (control) | counterexample in frame 2 at `pkt_reserve` and `rl_idle` | 178 s | bounded search |
 
-Every lemma stage proved on both RL survivors, in 30 to 40 seconds each with BDD reachability and a
-few seconds with pdr. The bounded search on the plain miter reached 23 frames without a difference,
-and pdr on the strengthened miter (6,332 latches, 94,372 AND nodes) did not finish within the limit,
-so these two survivors stay open.
+On both RL survivors the lemma stage took 32 to 35 seconds with BDD reachability and the idle stage
+1 second with pdr (an invariant of 14 clauses). The miter stage took about 260 seconds, of which the
+bounded search on the plain miter used 120 seconds (27 frames, no difference), the base case
+8 seconds and the step case 80 to 90 seconds on the strengthened miter (6,333 latches, 94,378 AND
+nodes).
+
+Two changes were run once on survivor 30 to show that a wrong claim fails, and neither is kept. A
+false idle lemma (that the gate is never open in IDLE) gave a counterexample in the idle stage in
+frame 1. Adding `u_rl.corr_addr` to `FLAGS`, which the mutant clears in IDLE after reset while the
+gold copy keeps it, left the step case undecided.
+
+Before the idle stage and `FLAGS`, the flags only had to match once the gold clock had run for their
+depth, so the strengthening was not inductive, and pdr on the miter stage stayed undecided at
+frame 2 within the default limit and at frame 12 within 13,000 seconds (run records, "Survivor
+proofs").
 
 ## Limits
 
-The bounded search looks at most 40 cycles deep and stops after 120 seconds, so a difference that
-needs a longer trace is only found by a pdr run that completes. The quiet and early lemmas are
-written by hand from the RL controller's schedule, and a wrong one shows as a failed lemma stage,
-never as a pass. The picker proof treats the picker's inputs as free, which is stronger
-than the block needs. All proofs start from reset, which the interface specification requires
-before operation.
+The bounded search looks at most 40 cycles deep and stops after 120 seconds. A deeper difference
+in the picker is only found by a pdr run that completes, and one in the RL region leaves the miter
+stage undecided. The quiet, early and idle lemmas and the list of flags are written by hand from
+the RL controller's schedule, and a wrong one shows as a failed or undecided stage, never as a
+pass. The picker proof treats the picker's inputs as free, which is stronger than the block needs.
+All proofs start from reset, which the interface specification requires before operation.
