@@ -276,11 +276,14 @@ FF in run 25; +4.3 ps in release 1.0).
 Open items
 ----------
 
-Release 1.1 is not signed off yet (release notes, Release 1.1, Status). Its sign-off configuration
-printed SIGNOFF PASS on run 25's ECO database, without the release bars, and every project check
-passed there; the release run of both configurations from a fresh clone is still to be made.
-Release 1.0 is signed off; its views are built by ``make handoff-1.0``, and its figures are those of
-its release run, run 20.
+Release 1.1 is signed off at commit cf0b162 by its release run, run 27 (release notes, Release
+1.1, Status). The figures in these notes are run 25's, which the release run repeated. Release 1.0 is signed off at commit
+1851640; its views are built by ``make handoff-1.0``, and its figures are those of its release run,
+run 20.
+
+The SRAM masters' two pairs of derate lines in tench_rld_func.sdc can come in either order from one
+build to the next, because write_sdc does not keep their order. The constraints are the same, so a
+comparison of that view between builds should not go by its bytes alone.
 
 The worst data slew at SS on the ECO database is 308.9 ps against the limit of 320 ps
 (u_fill0.macro_wdata[38]), where release 1.0 had 269 ps. Idle power of the whole block, SRAMs

@@ -13,17 +13,16 @@ masters. The RTL, the testbench, the constraints and the block's own flow are re
 Status
 ~~~~~~
 
-Release 1.1 is **not signed off yet**: its release run has not been made. Run 25 of the run
-records rebuilt the block and the ECO from the committed files into an empty build folder, in
-2 h 25 min at 8 threads. The ECO configuration printed SIGNOFF PASS on its
-database with --record (30 passed; record not applicable, since that run wrote it; no release
-bars), the block configuration printed SIGNOFF PASS on the rebuilt block, and the eight project
-checks passed on the ECO database. Its figures, now in runs/signoff.csv, are those below. Run 26
-then ran ``make signoff SIGNOFF_ARGS=--release`` in run 25's build, with every stage kept: both
-configurations printed SIGNOFF PASS under the release bars, the ECO's record included, and every
-project check passed on both databases. The release run, one ``make signoff
-SIGNOFF_ARGS=--release`` in a fresh clone into an empty build folder, is the next step; sign-off
-compares its figures with the record, so it could not start before the record was written.
+Release 1.1 is **signed off** at commit cf0b162. Its release run, run 27 of the run records, was
+one ``make signoff SIGNOFF_ARGS=--release`` of that commit in a fresh clone, into an empty build
+folder, and took 4 h 2 min. It rebuilt release 1.0's block and the ECO from the committed files,
+wrote the views of both, and printed SIGNOFF PASS for both configurations under the release bars:
+the block with 30 passed, and the ECO with 31 passed, among them frozen (26 of 26, only masters
+changed) and record (21 of 21 against run 25's figures). Every project check passed on both
+databases. The figures below are run 25's, which the release run repeated. Compared byte for byte
+with run 25's build, 48 of the 49 databases and views are equal; the block's functional view SDC
+holds the same constraints with two pairs of SRAM derate lines in the other order, as OpenSTA's
+write_sdc does not keep their order from run to run.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -110,7 +109,8 @@ idle only by the row bench (a proof now shows that holding it open changes no ou
 limit of 320 ps. The ECO swapped by its own timing, which read its parasitics from the block's
 views; sign-off re-extracts and agreed within 0.01 ps. Leakage figures are the kit's Liberty tables
 summed by OpenSTA, not a measurement. Idle power of the whole block, SRAMs included, is still not
-measured.
+measured. The functional view SDC is not stable byte for byte between builds, because the SRAM
+masters' derate lines come out of write_sdc in either order. The constraints are the same.
 
 Release 1.0
 -----------

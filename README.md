@@ -10,20 +10,22 @@ AXI4-Lite slave loads the kernel table. The chip abuts eight copies west to east
 
 ## Status
 
-Release 1.1 is **not signed off yet**. It is release 1.0's block with lower leakage: a scripted
-ECO (flow/tench_rld/eco_leakage.tcl) swaps 53,419 LVT logic cells of release 1.0's routed database
-for their RVT twins, where setup at SS keeps a 25 ps guard, and changes nothing else. Standard-cell
-leakage at SS falls from 0.7181 to 0.2626 mW, 63.4% less (target: at least 40%). Run 25 rebuilt
-the block and the ECO from the committed files into an empty build folder and signed off the ECO configuration with --record:
-SIGNOFF PASS (30 passed; record not applicable, since that run wrote it), without the release bars.
-With that record committed, run 26 ran `make signoff SIGNOFF_ARGS=--release` in run 25's build:
-both configurations printed SIGNOFF PASS under the release bars (block 30 passed, ECO 31 passed,
-record included), and every project check passed on both databases. Release 1.1's release run,
-one `make signoff SIGNOFF_ARGS=--release` in a fresh clone into an empty build folder, has not been
-made yet; it takes about four hours on this machine. The release notes
-(Tench-RLD release notes, Release 1.1) give the figures before and after and how to rebuild the views.
+Release 1.1 is **signed off** at commit cf0b162. It is release 1.0's block with lower leakage: a
+scripted ECO (flow/tench_rld/eco_leakage.tcl) swaps 53,419 LVT logic cells of release 1.0's routed
+database for their RVT twins, where setup at SS keeps a 25 ps guard, and changes nothing else.
+Standard-cell leakage at SS falls from 0.7181 to 0.2626 mW, 63.4% less (target: at least 40%).
+Its release run (run 27 of the run records) was one `make signoff SIGNOFF_ARGS=--release` in a
+fresh clone of that commit, into an empty build folder, in 4 h 2 min. It rebuilt the block and the
+ECO, and both configurations printed SIGNOFF PASS under the release bars (block 30 passed; ECO 31
+passed, with frozen 26 of 26 and record 21 of 21), with every project check passing on both
+databases. A byte comparison with run 25's build found 48 of 49 files equal; the block's functional
+view SDC has the same lines with two pairs of SRAM derate lines in the other order, which stays
+listed as a miss of that check (Tench-RLD runs, "Run 27: the release run of release 1.1"). The
+release notes (Tench-RLD release notes, Release 1.1) give the figures before and after and how to
+rebuild the views. Commits after cf0b162 change records, documents and tests/proofs only, none of
+which the build or the checks read.
 
-Release 1.0 is **signed off** at commit 1851640. Its release run (run 20 in runs/README.rst) was
+Release 1.0 is **signed off** at commit 1851640. Its release run (run 20 of the run records) was
 one `make signoff SIGNOFF_ARGS=--release` in a fresh clone of that commit, into an empty build
 folder. It rebuilt the block to GDS with both ECO rounds, wrote every view, and printed SIGNOFF
 PASS under the release bars (30 passed; not applicable: frozen, antenna, rebuilt, levels), with
@@ -39,30 +41,30 @@ router violation. Its final database is run 14's routed block after two scripted
 sat far from their sinks, and a port buffer and a repeater on scan_mode. Sign-off reads the block
 flat; flat timing across a hierarchy does not apply, since the block is one level.
 
-### Release 1.1 targets (run 25, not a release run)
+### Release 1.1 targets (run 27, its release run)
 
-Run 25's figures on the ECO database: sign-off's from `signoff run signoff/tench_rld_leakage.toml
---record` (SIGNOFF PASS without the release bars) and the project's checks from `make
-signoff-checks-leakage`. Each release 1.0 target below holds on the ECO database too, with the
-figures given here where they moved.
+Run 27's figures on the ECO database: sign-off's under the release bars and the project's checks
+from `make signoff-checks-leakage`, both in the release run. They equal run 25's, whose record the
+release run compared. Each release 1.0 target below holds on the ECO database too, with the figures
+given here where they moved.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Standard-cell leakage at SS, func mode | at least 40% below release 1.0 | 0.2626 mW against 0.7181 mW, 63.4% less | check_leakage, run 25 |
-| Setup WNS at SS, every mode | at least +20 ps | +25.1 ps (func), +4,852.9 ps (shift) | sign-off goals, run 25 |
-| Hold WNS at FF, every mode | no worse than release 1.0 (+5.6 func, +4.3 shift) | +8.6 ps (func), +8.6 ps (shift) | sign-off goals, run 25 |
-| Only masters change | 0 added, removed, moved, rerouted | 0, 0, 0, 0; 53,419 cells resized; every metal and via layer unchanged | sign-off frozen, run 25 |
-| Clock insertion, skew (clk, aclk) at SS | 350 / 420 ps, 80 ps | 297.9, 325.9 ps; 53.8, 12.7 ps | check_clock_tree, run 25 |
-| Clock pin slew at TT | 60 ps | 54.6 ps | sign-off clocks, run 25 |
-| Data slew at every corner | 320 ps | 308.9 ps at SS | ECO stage report, run 25 |
-| Idle over full-load cell power | at most 15% | 9.7% (1.308 of 13.480 mW) | check_power_ratio, run 25 |
-| Static IR drop per rail | 3% | 0.52% (VDD), 0.34% (VSS) | sign-off ir, run 25 |
-| SLVT share | at most 32% | 0.14% | check_vt_mix, run 25 |
-| Liberty models SS, TT, FF, rebuilt from the ECO database | within 10 ps | within 1.0 ps on 620 arcs a corner | check_liberty, run 25 |
-| Chain hops between abutting copies | met | setup +154.4 ps (SS), hold +90.5 ps (FF, early view) | check_abutment, run 25 |
-| Outline, pin pairs, scan | as release 1.0 | 10 of 10 floorplan checks, 99 of 99 pairs; shift simulation of the ECO netlist passes 7,116 bits | check_floorplan, shift_sim, run 25 |
-| Four-state outputs after reset | none unknown | none in 400 cycles | four_state_sim, run 25 |
-| Whole-block power, SRAMs at 1.5 mW each | -- | 28.84 mW (release 1.0: 29.94 mW) | sign-off power, run 25 |
+| Standard-cell leakage at SS, func mode | at least 40% below release 1.0 | 0.2626 mW against 0.7181 mW, 63.4% less | check_leakage, run 27 |
+| Setup WNS at SS, every mode | at least +20 ps | +25.1 ps (func), +4,852.9 ps (shift) | sign-off goals, run 27 |
+| Hold WNS at FF, every mode | no worse than release 1.0 (+5.6 func, +4.3 shift) | +8.6 ps (func), +8.6 ps (shift) | sign-off goals, run 27 |
+| Only masters change | 0 added, removed, moved, rerouted | 0, 0, 0, 0; 53,419 cells resized; every metal and via layer unchanged | sign-off frozen, run 27 |
+| Clock insertion, skew (clk, aclk) at SS | 350 / 420 ps, 80 ps | 297.9, 325.9 ps; 53.8, 12.7 ps | check_clock_tree, run 27 |
+| Clock pin slew at TT | 60 ps | 54.6 ps | sign-off clocks, run 27 |
+| Data slew at every corner | 320 ps | 308.9 ps at SS | sign-off electrical, run 27 |
+| Idle over full-load cell power | at most 15% | 9.7% (1.308 of 13.480 mW) | check_power_ratio, run 27 |
+| Static IR drop per rail | 3% | 0.52% (VDD), 0.34% (VSS) | sign-off ir, run 27 |
+| SLVT share | at most 32% | 0.14% | check_vt_mix, run 27 |
+| Liberty models SS, TT, FF, rebuilt from the ECO database | within 10 ps | within 1.0 ps on 620 arcs a corner | check_liberty, run 27 |
+| Chain hops between abutting copies | met | setup +154.4 ps (SS), hold +90.5 ps (FF, early view) | check_abutment, run 27 |
+| Outline, pin pairs, scan | as release 1.0 | 10 of 10 floorplan checks, 99 of 99 pairs; shift simulation of the ECO netlist passes 7,116 bits | check_floorplan, shift_sim, run 27 |
+| Four-state outputs after reset | none unknown | none in 400 cycles | four_state_sim, run 27 |
+| Whole-block power, SRAMs at 1.5 mW each | -- | 28.84 mW (release 1.0: 29.94 mW) | sign-off power, run 27 |
 
 ### Release 1.0 targets (run 20, its release run)
 
@@ -113,7 +115,9 @@ log interpolation are not targeted.
 Known weaknesses of the checks: sign-off's DRC samples 57 of the die's 285 windows a draw (two
 draws so far, both clean in the judged rules), and ASAP7 has no LVS deck, so LVS traces metal to
 the cells' pins without extracting devices. The SRAMs are empty cells in the GDS with typical
-timing views only. Idle power of the whole block, SRAMs included, is not measured.
+timing views only. Idle power of the whole block, SRAMs included, is not measured. The functional
+view SDC is not stable byte for byte, because OpenSTA's write_sdc puts the SRAM masters' derate
+lines in an order that changes between runs (run 27).
 
 ## Layout of the repository
 
