@@ -99,18 +99,18 @@ items are listed under the table.
 | Planned size | about 50,000 cells | 65,590 placed cells besides taps; plan corrected to 66,000 | run 9 |
 
 The testbench passes all eleven runs on the RTL, and the row bench (scripts/row_sim.sh) passes with
-three chained instances. Coverage is 99.7% of lines and 99.4% of branches (run 20). Mutants: 28 of 30 and 20
-of 20 control mutants are caught in the default draw, and 29 of 30 and 20 of 20 in the second
-draw (--seed 1, run 18, with the vectors added after it); run 20 gave the default draw's figures
-again. Survivor 28 changes nothing observable: a pdr proof of the picker against it holds
+three chained instances. Coverage is 99.7% of lines and 99.4% of branches (run 20). Mutants: 28 of
+30 and 20 of 20 control mutants are caught in the default draw, and 29 of 30 and 20 of 20 in the
+second draw (--seed 1, run 18, with the vectors added after it); run 20 gave the default draw's
+figures again. Survivor 28 changes nothing observable: a pdr proof of the picker against it holds
 (tests/proofs/run.sh). Survivor 30 of the default draw and survivor 15 of the second only keep the
-RL clock running in idle. No port shows that, and sign-off's bench may not look inside the block,
-so the design's own bench cannot catch them; the row bench, which counts the gated clock's edges in
+RL clock running in idle. No port shows that, and sign-off's bench may not look inside the block, so
+the design's own bench cannot catch them; the row bench, which counts the gated clock's edges in
 idle, does. A proof by k-induction (tests/proofs/run.sh, 1,071 s for the three survivors and two
 controls) shows that neither changes any output of the block, so every survivor of both draws is
-either caught or proved equivalent (Tench-RLD runs, "Survivor proofs"). The bench's vectors now hit exact ties, with even and odd
-quotients, at every rounding point of the model in both lanes. Ties inside the reciprocal and the
-log interpolation are not targeted.
+either caught or proved equivalent (Tench-RLD runs, "Survivor proofs"). The bench's vectors now hit
+exact ties, with even and odd quotients, at every rounding point of the model in both lanes. Ties
+inside the reciprocal and the log interpolation are not targeted.
 
 Known weaknesses of the checks: sign-off's DRC samples 57 of the die's 285 windows a draw (two
 draws so far, both clean in the judged rules), and ASAP7 has no LVS deck, so LVS traces metal to
