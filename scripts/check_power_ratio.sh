@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Idle against full-load standard-cell power of tench_rld at SS, from the workload run on the final netlist
+# Idle against rated-load standard-cell power of tench_rld at SS, from the workload run on the final netlist
 set -u -o pipefail
 
 netlist=${POWER_NETLIST:-build/tench_rld/6_final.v}
@@ -107,31 +107,32 @@ grep -q '^BENCH PASS' "$build/workload.log" || fail "the workload does not pass 
 figure() {
     sed -n "s/^FIGURE $1 \([0-9]*\)$/\1/p" "$build/workload.log"
 }
-full_start=$(figure full_start_ns)
-full_end=$(figure full_end_ns)
+# Full load is the rated one, a point every 5,000 cycles, and not the workload's faster part.
+rated_start=$(figure rated_start_ns)
+rated_end=$(figure rated_end_ns)
 idle_start=$(figure idle_start_ns)
 idle_end=$(figure idle_end_ns)
-for value in "$full_start" "$full_end" "$idle_start" "$idle_end"; do
+for value in "$rated_start" "$rated_end" "$idle_start" "$idle_end"; do
     [ -n "$value" ] || fail "the workload run printed no window, log in $build/workload.log"
 done
-[ "$full_end" -gt "$full_start" ] && [ "$idle_end" -gt "$idle_start" ] || fail "a window is empty"
-echo "windows: full load $full_start to $full_end ns, idle $idle_start to $idle_end ns"
+[ "$rated_end" -gt "$rated_start" ] && [ "$idle_end" -gt "$idle_start" ] || fail "a window is empty"
+echo "windows: rated load $rated_start to $rated_end ns, idle $idle_start to $idle_end ns"
 
 # Activity of each window
-"$build/obj/sim" +test=workload +dump_file="$build/full.vcd" +dump_start_ps="${full_start}000" \
-    +dump_end_ps="${full_end}000" > "$build/full_sim.log" 2>&1 &
-full_run=$!
+"$build/obj/sim" +test=workload +dump_file="$build/rated.vcd" +dump_start_ps="${rated_start}000" \
+    +dump_end_ps="${rated_end}000" > "$build/rated_sim.log" 2>&1 &
+rated_run=$!
 "$build/obj/sim" +test=workload +dump_file="$build/idle.vcd" +dump_start_ps="${idle_start}000" \
     +dump_end_ps="${idle_end}000" > "$build/idle_sim.log" 2>&1
 idle_status=$?
-wait $full_run
-full_status=$?
-[ $full_status -eq 0 ] && [ -s "$build/full.vcd" ] || fail "no VCD of the full-load window, log in $build/full_sim.log"
+wait $rated_run
+rated_status=$?
+[ $rated_status -eq 0 ] && [ -s "$build/rated.vcd" ] || fail "no VCD of the rated-load window, log in $build/rated_sim.log"
 [ $idle_status -eq 0 ] && [ -s "$build/idle.vcd" ] || fail "no VCD of the idle window, log in $build/idle_sim.log"
 
 # Toggles and duty of each net of the block in each window
 readers=()
-for window in full idle; do
+for window in rated idle; do
     python3 - "$build/$window.vcd" tench_rld_tb/dut "$build/${window}_activity.txt" > "$build/${window}_activity.log" 2>&1 <<'EOF' &
 import sys
 
@@ -216,22 +217,22 @@ for reader in "${readers[@]}"; do
 done
 
 # Power at SS
-for window in full idle; do
+for window in rated idle; do
     POWER_WINDOW=$window openroad -no_init -threads 2 -exit scripts/check_power_ratio.tcl > "$build/${window}_power.log" 2>&1 \
         || fail "power of the $window window, log in $build/${window}_power.log"
     grep '^power:' "$build/${window}_power.log"
 done
 
-full_mw=$(sed -n 's/^power: standard cells \([0-9.e+-]*\) mW.*/\1/p' "$build/full_power.log")
+rated_mw=$(sed -n 's/^power: standard cells \([0-9.e+-]*\) mW.*/\1/p' "$build/rated_power.log")
 idle_mw=$(sed -n 's/^power: standard cells \([0-9.e+-]*\) mW.*/\1/p' "$build/idle_power.log")
-[ -n "$full_mw" ] && [ -n "$idle_mw" ] || fail "no standard-cell power in the reports"
-python3 - "$full_mw" "$idle_mw" <<'EOF'
+[ -n "$rated_mw" ] && [ -n "$idle_mw" ] || fail "no standard-cell power in the reports"
+python3 - "$rated_mw" "$idle_mw" <<'EOF'
 import sys
 
-full, idle = (float(value) for value in sys.argv[1:])
+rated, idle = (float(value) for value in sys.argv[1:])
 limit = 15.0
-ratio = 100.0 * idle / full if full > 0 else float("inf")
+ratio = 100.0 * idle / rated if rated > 0 else float("inf")
 verdict = "pass" if ratio <= limit else "FAIL"
-print(f"check_power_ratio: {verdict}, idle {idle:.3f} mW is {ratio:.1f}% of full load {full:.3f} mW, limit {limit:.0f}%")
+print(f"check_power_ratio: {verdict}, idle {idle:.3f} mW is {ratio:.1f}% of the rated load {rated:.3f} mW, limit {limit:.0f}%")
 sys.exit(0 if ratio <= limit else 1)
 EOF

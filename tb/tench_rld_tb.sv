@@ -1484,6 +1484,9 @@ module tench_rld_tb;
 
   // Test workload
 
+  localparam int RATED_PERIOD = 5000;
+  localparam int RATED_POINTS = 5;
+
   task automatic test_workload();
     int fast;
     int first;
@@ -1493,6 +1496,8 @@ module tench_rld_tb;
     int sent;
     real full_start;
     real full_end;
+    real rated_start;
+    real rated_end;
     real idle_start;
     real idle_end;
     real point_cycles;
@@ -1529,16 +1534,22 @@ module tench_rld_tb;
     first = outcomes.size();
     sent = send_count;
     target = cycle + 20;
-    for (int point = fast; point < case_points; point++) begin
+    for (int i = 0; i < RATED_POINTS; i++) begin
       while (cycle < target - 10) @(negedge clk);
-      send_local(point, EXPECT_RESULT, '0, target);
-      target += 5000;
+      send_local((fast + i) % case_points, EXPECT_RESULT, '0, target);
+      target += RATED_PERIOD;
     end
-    wait_outcomes(first + case_points - fast, 40000, "workload 5,000-cycle part");
+    wait_outcomes(first + RATED_POINTS, 40000, "workload 5,000-cycle part");
+
+    // The rated window runs from header to header over the last four periods, so the period before
+    // it already ran at the rated rate. A point outlasts its period, but in steady state the tail
+    // that enters the window equals the one that leaves it, so the window holds four points' work.
+    rated_start = edge_time(send_header_edge[sent + 1]);
+    rated_end = edge_time(send_header_edge[sent + 1] + (RATED_POINTS - 1) * RATED_PERIOD);
     longest = 0;
     for (int i = first; i < outcomes.size(); i++) begin
       latency = outcomes[i].last_edge - send_header_edge[outcomes[i].send];
-      if (send_header_edge[outcomes[i].send] != send_header_edge[sent] + 5000 * (i - first)) begin
+      if (send_header_edge[outcomes[i].send] != send_header_edge[sent] + RATED_PERIOD * (i - first)) begin
         fail("bench did not space the points 5,000 cycles apart");
       end
       if (latency > longest) longest = latency;
@@ -1550,10 +1561,13 @@ module tench_rld_tb;
     idle_start = $realtime / 1ns;
     wait_cycles(5000);
     idle_end = $realtime / 1ns;
+    if (idle_start < rated_end) begin
+      fail("bench let the idle window overlap the rated window");
+    end
 
     reg_read(REG_PASS_CYCLES, pass_cycles);
     expect_pass_cycles("after the workload");
-    expect_counters(case_points, case_points, 0, "after the workload");
+    expect_counters(fast + RATED_POINTS, fast + RATED_POINTS, 0, "after the workload");
     expect_reg(REG_STATUS, 32'h1, STICKY_BITS | 32'h1, "STATUS after the workload");
 
     if (fast_complete) begin
@@ -1563,6 +1577,8 @@ module tench_rld_tb;
     $display("FIGURE pass_cycles %0d", pass_cycles[7:0]);
     $display("FIGURE full_start_ns %0d", round_ns(full_start));
     $display("FIGURE full_end_ns %0d", round_ns(full_end));
+    $display("FIGURE rated_start_ns %0d", round_ns(rated_start));
+    $display("FIGURE rated_end_ns %0d", round_ns(rated_end));
     $display("FIGURE idle_start_ns %0d", round_ns(idle_start));
     $display("FIGURE idle_end_ns %0d", round_ns(idle_end));
   endtask
