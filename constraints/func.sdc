@@ -20,8 +20,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # aclk registers.
 set_case_analysis 0 [get_ports scan_mode]
 
-# Sign-off holds scan_en low in this mode through the variable SCAN_EN. The flow reads this file without it and
-# leaves scan_en free, so that its hold repair also covers the shift paths between flops.
+# scan_en is low in this mode. Sign-off and every flow session hold it there through the variable SCAN_EN,
+# and the flow repairs the shift paths' hold in separate steps with the shift constraints.
 if {[info exists ::SCAN_EN]} {
     set_case_analysis $::SCAN_EN [get_ports scan_en]
 }

@@ -3,7 +3,8 @@ Tench-RLD design review
 
 The plan was reviewed against the requirements before design work started, by working concrete
 cases through it. A second reading of the plan added cases S1 to S4, and the hand-off views of the
-routed block added H1. Each row gives the failing case, its severity, the fix that the
+routed block added H1, and faults seen at the ports of the signed-off block around its reset
+added C1 and C2. Each row gives the failing case, its severity, the fix that the
 specification now carries, and the test or run that covers it. Testbench runs are named by their
 plusargs (see design.json).
 
@@ -67,6 +68,17 @@ H1     serious   The Liberty view holds one clock-to-output table  Early views (
                  shorter at SS (the kit's pin capacitance          its earliest path; the late       check_abutment times the hop's
                  ranges), so a hold check at the top read up to    views stay for max analysis       hold with the early FF view
                  21 ps optimistic.
+C1     serious   Instance 1 is reset while its hop holds echoes    One reset word (type 3) goes      row bench, splice run (three
+                 3 and 4 of instance 0's first packet and the      east after every reset, ahead of  instances, the cut at several
+                 header of its second. The collector takes the     every other word. On it the       word positions)
+                 first header, two echoes and two echoes of the    collector drops every partial
+                 next point as one whole packet.                   packet, then echoes with no open
+                                                                   packet
+C2     serious   The AXI slave accepts requests for up to six      The slave stops at the first      test=reset_axi (each request
+                 clk cycles after the clk side is in reset, and    aclk edge of a reset, from        kind over a sweep of reset
+                 a table request open when the reset starts        rst_n's own sample, and answers   starts)
+                 never completes, so the controller waits for a    every open request at once
+                 response for good.
 =====  ========  ================================================  ================================  ===============================
 
 Noted without a fix: corrected values saturate at 4,095.94 by the fixed format, so a bin with more

@@ -244,16 +244,26 @@ rst_n is synchronous to clk, active low, and resets both clock domains. There is
 domain alone. It must be retimed beside each instance and held low for at least 16 clk cycles.
 In the clk domain the core reset register samples rst_n, and the unit clock gates are held open
 during reset so that idle units are reset too. The aclk domain follows through two aclk reset
-registers behind the core one, so the AXI slave stays in reset for at least two aclk edges and
-accepts a request from the first aclk edge after its reset ends. aclk runs through reset, because
-the divider flop has no reset, so aclk_phase must keep toggling while rst_n is low. Reset does not
-clear the SRAMs, so the kernel table must be loaded after power-up. The ports during and just
-after reset are listed in the interface specification, Reset.
+registers behind the core one. aclk runs through reset, because the divider flop has no reset, so
+aclk_phase must keep toggling while rst_n is low. Reset does not clear the SRAMs, so the kernel
+table must be loaded after power-up. The ports during and just after reset are listed in the
+interface specification, Reset.
+
+The chip should lower rst_n in a clk cycle in which aclk_phase is high, so that the reset is first
+sampled on an aclk edge. The AXI slave then accepts no request after that edge, and it answers at
+once every request that is still open (interface specification, Requests during a reset). Lowered
+in another cycle, the reset still lets one request be accepted at the next clk edge, which is
+answered too. The AXI controller should keep bready and rready high for an instance while it is
+reset, since a response that is still pending when the aclk reset acts, five or six clk cycles
+after the reset is first sampled, is withdrawn.
 
 A reset loses every point, word and credit held in the instance, including other instances'
-traffic in its hops. After resetting any instance the chip must stop the dispatcher, let both
-chains drain, wait until every instance reads STATUS.idle = 1, and then give each instance two
-credits again.
+traffic in its hops. After each reset the instance sends one reset word (32'hC000_0000) east
+ahead of every other word, and the collector must drop, on any reset word, every packet that it
+holds partly, and then every echo of a source until that source's next header (interface
+specification, Result chain). After resetting any instance the chip must stop the dispatcher, let
+both chains drain, wait until every instance reads STATUS.idle = 1, and then give each instance
+two credits again.
 
 Test
 ----

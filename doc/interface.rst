@@ -67,6 +67,13 @@ is reset too), the two aclk reset registers behind the core one, and every pipel
 handshake flop, which all clear in one edge of an active reset. Reset does not clear the SRAMs,
 so the kernel table must be loaded after power-up.
 
+Below, L is the clk edge at which rst_n is first sampled low and E the edge at which it is first
+sampled high again. The clk logic is in reset from edge L+1 to edge E. The chip should lower rst_n
+in a clk cycle in which aclk_phase is high, so that L is an aclk edge. The AXI slave then accepts
+nothing after L. When L falls between aclk edges, the slave can still accept one request at L+1,
+and answers it, because its ready outputs come from aclk flops and the AXI output budget of 0.9 ns
+leaves no time for a flop clocked at L to reach them.
+
 During reset, and until the behaviour below, the ports are:
 
 ================  ==============================================================================
@@ -77,11 +84,16 @@ hist_in_*         after reset the receiver waits for a cycle with hist_in_valid 
                   before that cycle belong to a point whose start was not seen. They are dropped
                   and set STATUS.fragment. A point whose header follows an idle cycle is handled
                   normally, even when the idle cycle is the first cycle after reset.
-res_in_ready      low during reset, high at most two clk cycles after the edge at which rst_n
-                  is first sampled high (the skid buffer is then empty).
-res_out_valid     low during reset. Pending credits and results are lost.
-s_axi_*ready      low while the aclk reset is active, and the response valids are low. The slave
-                  accepts a request from the first aclk edge after its reset ends.
+res_in_ready      low after L, so no word is taken from edge L+1 on. High again at most two clk
+                  cycles after E (the skid buffer is then empty).
+res_out_valid     low from edge L+1 until edge E+1, which loads the reset word (Result chain).
+                  Pending credits and results are lost.
+s_axi_*ready      low from the first aclk edge at or after L until the aclk reset ends. The
+                  first request is accepted at E+7 when E lies between aclk edges and at E+8
+                  when E is an aclk edge.
+s_axi_*valid      a request that is open at the first aclk edge of the reset is answered at that
+                  edge (Requests during a reset). The response valids fall when the aclk reset acts,
+                  at L+5 or L+6, as AXI requires of a slave in reset.
 scan_out          tied low before scan insertion.
 ================  ==============================================================================
 
@@ -143,7 +155,7 @@ flops. Every word carries its type and the instance ID of its source:
 =======  ===================  ==============================================================
 Bits     Field                Meaning
 =======  ===================  ==============================================================
-31:30    type                 0 credit, 1 result header, 2 echo; 3 is never sent
+31:30    type                 0 credit, 1 result header, 2 echo, 3 reset
 29:27    source               ID of the instance that made the word
 26:0     payload              as below
 =======  ===================  ==============================================================
@@ -158,6 +170,7 @@ header    15:0           the point's tag
 echo      26             1 when this slot holds an echo, 0 for an empty slot
 echo      25:16          bin of the echo, 0 to 1,023
 echo      15:0           estimate value at that bin, U16 with 4 fraction bits
+reset     26:0           zero, and the source field is zero too (the word is 32'hC000_0000)
 ========  =============  ====================================================================
 
 A result packet is one header followed by four echo words, largest echo first. Empty slots
@@ -172,9 +185,24 @@ first; a credit that becomes pending while a packet is partly sent waits until i
 word.
 
 The RL engine reserves the five FIFO entries of its packet before it starts a point, so a result
-chain held not-ready stalls the engine and the credits behind it but never drops a word. The
-collector drops a packet cut short by a reset (a header of one source followed by fewer than
-four echoes of that source before its next header or credit gap).
+chain held not-ready stalls the engine and the credits behind it but never drops a word.
+
+A reset of one instance loses the up to four upstream words in its hop, and these can be the end
+of one packet and the head of the next of the same source. After every reset the instance sends
+one reset word east before any other word, its own or upstream. A word that left the hop before
+the reset reaches the collector ahead of that reset word, and every word that passes the hop later
+arrives after it, so a reset word stands between the two sides of every cut. The collector
+applies these rules:
+
+- A packet is whole when its header is followed by four echoes of its source, with no reset word
+  and no other header or credit of that source in between. Only a whole packet is a result.
+- A reset word, from any instance, drops every packet that is not yet whole.
+- An echo of a source whose header has not been seen since the last reset word, or whose packet
+  already has its four echoes, is dropped.
+- Credit words count whenever they arrive.
+
+A reset word can also drop a packet that the reset did not cut, when it overtakes the packet's
+last echoes. That point is lost with the rest (Recovery after a reset).
 
 AXI4-Lite registers
 -------------------
@@ -203,8 +231,8 @@ Offset  Name         Type  Reset    Fields
                                     high half (taps 4 to 7) at 0x404 + 8k
 ======  ===========  ====  =======  ==========================================================
 
-STATUS.idle is high when no point is held in any buffer or pipeline, no credit or result is
-pending, and both skid buffers are empty. An event that sets a sticky bit in the same cycle as a
+STATUS.idle is high when no point is held in any buffer or pipeline, no credit, result or reset
+word is pending, and both skid buffers are empty. An event that sets a sticky bit in the same cycle as a
 write that clears it leaves the bit set. The counters are 32 bits.
 
 PASS_CYCLES is the largest number of clk cycles from the read of an estimate word (the corrected
@@ -245,6 +273,29 @@ A point arriving while both fill buffers are full        Dropped, STATUS.overrun
 A point uses the kernel that the table holds when the RL engine starts it, after Coates has
 finished. Rewriting a kernel while points that use it are in flight is allowed; each point sees
 either the old or the new word, never a mix.
+
+Requests during a reset
+-----------------------
+
+From the first aclk edge at or after L the slave accepts nothing, and every request that it has
+accepted and not yet answered is answered at that edge with OKAY:
+
+==========================================  =================================================
+Request open at that edge                   Outcome
+==========================================  =================================================
+register write                              answered; the register is written, and cleared
+                                            again by the reset
+register read                               answered with the register's value
+kernel write (high half)                    answered; the table word is the new one if the
+                                            port wrote it by edge L, else the old one, never
+                                            a mix
+kernel read                                 answered with its word if the port read it in
+                                            time, else with zero
+==========================================  =================================================
+
+A response that the master has not taken when the aclk reset acts (L+5 or L+6) is withdrawn.
+Every response is offered at one aclk edge or more before that, so a master that holds bready
+and rready high during an instance's reset takes each one.
 
 Recovery after a reset
 ----------------------

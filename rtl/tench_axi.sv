@@ -2,13 +2,16 @@
 // one read at a time. Register accesses answer at once. A table access is passed to the clk-side
 // port as a toggle request whose fields stay in aclk flops until the acknowledge toggle returns,
 // and only then is the response given. aclk is clk / 2 and synchronous, and we time the paths
-// between the domains instead of synchronizing them.
+// between the domains instead of synchronizing them. From the first aclk edge of a reset the slave
+// accepts nothing, and it answers every request that is still open at once, because the clk side
+// that would finish it is in reset.
 module tench_axi #(
   parameter int NTAPS = 8
 ) (
   input  logic        aclk,
   input  logic        arst,
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        rst,
 
   input  logic [11:0] s_axi_awaddr,
@@ -71,6 +74,13 @@ module tench_axi #(
   // Every response is OKAY
   assign s_axi_bresp = 2'b00;
   assign s_axi_rresp = 2'b00;
+
+  // Reset stop
+  // rst_n is sampled here directly, so the slave stops at the first aclk edge of a reset and not when
+  // arst arrives, four to six clk cycles later. rst and arst keep it stopped until arst ends.
+  logic stop;
+
+  assign stop = ~rst_n | rst | arst;
 
   // Table request channel
   logic        request_toggle;
@@ -160,19 +170,25 @@ module tench_axi #(
   end
 
   // Write handshake and response
+  // A commit that a reset cuts is answered at once. The table word is then either the old or the
+  // new one, since the port writes all 64 bits in one access or not at all.
+  logic commit_cut;
+
+  assign commit_cut = stop & ~commit_done & (commit_wait | write_commit);
+
   always_ff @(posedge aclk) begin
     if (arst) begin
       write_ready <= 1'b0;
       commit_wait <= 1'b0;
       s_axi_bvalid <= 1'b0;
     end else begin
-      write_ready <= ~write_ready & s_axi_awvalid & s_axi_wvalid & ~s_axi_bvalid & ~commit_wait;
-      if (write_commit) begin
+      write_ready <= ~stop & ~write_ready & s_axi_awvalid & s_axi_wvalid & ~s_axi_bvalid & ~commit_wait;
+      if (write_commit && !stop) begin
         commit_wait <= 1'b1;
-      end else if (commit_done) begin
+      end else if (commit_done || stop) begin
         commit_wait <= 1'b0;
       end
-      if ((write_fire && !write_commit) || commit_done) begin
+      if ((write_fire && !write_commit) || commit_done || commit_cut) begin
         s_axi_bvalid <= 1'b1;
       end else if (s_axi_bready) begin
         s_axi_bvalid <= 1'b0;
@@ -226,8 +242,12 @@ module tench_axi #(
     end
   end
 
-  assign read_wait_next = (read_fire & read_table) | (read_wait & ~table_read_done);
-  assign rvalid_next = (read_fire & ~read_table) | table_read_done | (s_axi_rvalid & ~s_axi_rready);
+  // A table read that a reset cuts is answered at once with zero.
+  logic read_cut;
+
+  assign read_cut = stop & ~table_read_done & (read_wait | (read_fire & read_table));
+  assign read_wait_next = ~stop & ((read_fire & read_table) | (read_wait & ~table_read_done));
+  assign rvalid_next = (read_fire & ~read_table) | table_read_done | read_cut | (s_axi_rvalid & ~s_axi_rready);
 
   always_ff @(posedge aclk) begin
     if (arst) begin
@@ -236,13 +256,15 @@ module tench_axi #(
       s_axi_rdata <= 32'd0;
       read_wait <= 1'b0;
     end else begin
-      s_axi_arready <= ~rvalid_next & ~read_wait_next;
+      s_axi_arready <= ~stop & ~rvalid_next & ~read_wait_next;
       s_axi_rvalid <= rvalid_next;
       read_wait <= read_wait_next;
       if (read_fire && !read_table) begin
         s_axi_rdata <= register_value;
       end else if (table_read_done) begin
         s_axi_rdata <= read_high ? ack_word[63:32] : ack_word[31:0];
+      end else if (read_cut) begin
+        s_axi_rdata <= 32'd0;
       end
     end
   end
@@ -253,8 +275,8 @@ module tench_axi #(
   logic issue_read;
   logic issue_write;
 
-  assign issue_read = ~request_busy & read_wait;
-  assign issue_write = ~request_busy & commit_wait & ~read_wait;
+  assign issue_read = ~stop & ~request_busy & read_wait;
+  assign issue_write = ~stop & ~request_busy & commit_wait & ~read_wait;
 
   always_ff @(posedge aclk) begin
     if (arst) begin
@@ -266,7 +288,7 @@ module tench_axi #(
         request_toggle <= ~request_toggle;
         request_write <= issue_write;
         request_busy <= 1'b1;
-      end else if (request_done) begin
+      end else if (request_done || stop) begin
         request_busy <= 1'b0;
       end
     end

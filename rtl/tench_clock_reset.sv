@@ -13,10 +13,12 @@ module tench_clock_reset (
 );
 
   // Divider
+  // A blocking assignment, so that aclk rises in the same simulation step as clk. Every aclk flop then
+  // takes the values that the clk flops held before a shared edge, as the hold check makes it in silicon.
   logic aclk_divided;
 
-  always_ff @(posedge clk) begin
-    aclk_divided <= aclk_phase;
+  always @(posedge clk) begin
+    aclk_divided = aclk_phase;
   end
 
   tench_clock_mux u_aclk_mux (

@@ -16,6 +16,7 @@ package tench_pkg;
   localparam logic [1:0] WORD_CREDIT = 2'd0;
   localparam logic [1:0] WORD_HEADER = 2'd1;
   localparam logic [1:0] WORD_ECHO = 2'd2;
+  localparam logic [1:0] WORD_RESET = 2'd3;
 
   // Point descriptor handed from hist_rx to Coates: kernel, shots, tag
   typedef struct packed {

@@ -2,9 +2,12 @@
 // Upstream words wait in a two-entry skid at the west pins. Local words come from a credit count
 // and a ten-entry result FIFO, which the RL engine reserves five entries at a time. The merge
 // alternates between the two sources when both wait and feeds a second two-entry skid that
-// drives the east pins, so that every chain pin is a flop.
+// drives the east pins, so that every chain pin is a flop. After each reset the hop sends one
+// reset word ahead of every other word, on which the collector drops the packets that the reset
+// may have cut.
 module tench_res_tx (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        rst,
   input  logic [2:0]  cfg_id,
   input  logic        res_in_valid,
@@ -23,6 +26,7 @@ module tench_res_tx (
 );
 
   import tench_pkg::WORD_CREDIT;
+  import tench_pkg::WORD_RESET;
 
   localparam int FIFO_DEPTH = 10;
   localparam int PACKET_WORDS = 5;
@@ -49,6 +53,8 @@ module tench_res_tx (
 
   assign in_count_next = in_count + 2'(in_push) - 2'(in_pop);
 
+  // rst acts one edge after rst_n is sampled low, so the ready flop takes rst_n itself and no word
+  // is taken at the edge at which the skid is cleared.
   always_ff @(posedge clk) begin
     if (rst) begin
       in_write_ptr <= 1'b0;
@@ -59,7 +65,7 @@ module tench_res_tx (
       in_write_ptr <= in_write_ptr ^ in_push;
       in_read_ptr <= in_read_ptr ^ in_pop;
       in_count <= in_count_next;
-      res_in_ready <= (in_count_next != 2'd2);
+      res_in_ready <= rst_n & (in_count_next != 2'd2);
     end
   end
 
@@ -145,6 +151,18 @@ module tench_res_tx (
     end
   end
 
+  // Reset word
+  logic announce;
+  logic take_announce;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      announce <= 1'b1;
+    end else if (take_announce) begin
+      announce <= 1'b0;
+    end
+  end
+
   // Merge
   logic        out_room;
   logic        upstream_waiting;
@@ -161,17 +179,18 @@ module tench_res_tx (
   assign upstream_waiting = (in_count != 2'd0);
   assign credit_waiting = (credit_count != 4'd0) && (packet_position == 3'd0);
   assign local_waiting = credit_waiting | (fifo_count != 4'd0);
-  assign contended = out_room & upstream_waiting & local_waiting;
+  assign contended = out_room & ~announce & upstream_waiting & local_waiting;
 
-  assign take_upstream = out_room & upstream_waiting & (~local_waiting | ~prefer_local);
-  assign take_local = out_room & local_waiting & (~upstream_waiting | prefer_local);
+  assign take_announce = out_room & announce;
+  assign take_upstream = out_room & ~announce & upstream_waiting & (~local_waiting | ~prefer_local);
+  assign take_local = out_room & ~announce & local_waiting & (~upstream_waiting | prefer_local);
   assign send_credit = take_local & credit_waiting;
   assign send_result = take_local & ~credit_waiting;
   assign in_pop = take_upstream;
-  assign merge_push = take_upstream | take_local;
+  assign merge_push = take_announce | take_upstream | take_local;
 
   assign local_word = credit_waiting ? {WORD_CREDIT, cfg_id, 27'd0} : fifo_entry[fifo_read_ptr];
-  assign merge_word = take_upstream ? in_entry[in_read_ptr] : local_word;
+  assign merge_word = announce ? {WORD_RESET, 30'd0} : take_upstream ? in_entry[in_read_ptr] : local_word;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -214,6 +233,6 @@ module tench_res_tx (
     end
   end
 
-  assign idle = (credit_count == 4'd0) && (allocated == 4'd0) && (in_count == 2'd0) && !res_out_valid;
+  assign idle = (credit_count == 4'd0) && (allocated == 4'd0) && (in_count == 2'd0) && !res_out_valid && !announce;
 
 endmodule

@@ -290,6 +290,7 @@ module tench_rld #(
   // Result chain hop, merge and credits
   tench_res_tx u_res_tx (
     .clk(clk),
+    .rst_n(rst_n),
     .rst(rst),
     .cfg_id(cfg_id),
     .res_in_valid(res_in_valid),
@@ -314,6 +315,7 @@ module tench_rld #(
     .aclk(aclk),
     .arst(arst),
     .clk(clk),
+    .rst_n(rst_n),
     .rst(rst),
     .s_axi_awaddr(s_axi_awaddr),
     .s_axi_awvalid(s_axi_awvalid),

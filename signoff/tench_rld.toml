@@ -7,8 +7,8 @@ odb = "build/tench_rld/6_final.odb"
 gds = "build/tench_rld/6_final.gds"
 
 # Modes
-# The flow reads func.sdc with scan_en free, so that hold repair sees the shift paths. Sign-off holds it
-# low here through SCAN_EN.
+# scan_en is held low in func.sdc through SCAN_EN, here as in every flow session; the flow repairs the
+# shift paths' hold with shift.sdc.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -17,6 +17,14 @@ vars = { SCAN_EN = "0" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Mutants
+# The aclk divider takes aclk_phase by a blocking assignment, so that aclk rises in the same simulation
+# step as clk and aclk flops take the clk flops' values from before a shared edge. Yosys writes it back
+# as a plain flop, which moves every clk-to-aclk transfer one clk cycle early, so the module stays RTL.
+[[mutants.keep]]
+module = "tench_clock_reset"
+reason = "the divider's blocking assignment sets the order of clk and aclk at a shared edge, which Yosys's netlist loses"
 
 # SRAMs, with our own simulation models
 [[macro]]

@@ -14,6 +14,8 @@ module tench_rld_tb;
   localparam logic [1:0] WORD_CREDIT = 2'd0;
   localparam logic [1:0] WORD_HEADER = 2'd1;
   localparam logic [1:0] WORD_ECHO = 2'd2;
+  localparam logic [1:0] WORD_RESET = 2'd3;
+  localparam logic [31:0] RESET_WORD = {WORD_RESET, 30'd0};
 
   // Register map
   localparam logic [11:0] REG_CTRL = 12'h000;
@@ -324,6 +326,8 @@ module tench_rld_tb;
   int               alternation_words = 0;
   int               last_local_edge = -10;
   int               upstream_out = 0;
+  bit               reset_word_due = 1'b0;
+  int               reset_words = 0;
 
   // Histogram hop model
   typedef enum int {
@@ -354,6 +358,24 @@ module tench_rld_tb;
   int          w_edge = 0;
   int          b_edge = 0;
   int          ar_edge = 0;
+  int          r_edge = 0;
+  logic [31:0] r_data = '0;
+  int          write_accepts = 0;
+  int          write_responses = 0;
+  int          read_accepts = 0;
+  int          read_responses = 0;
+
+  // Edges of the last reset. L is the edge that first samples rst_n low and E the one that first
+  // samples it high again. The slave stops at stop_edge, the first aclk edge at or after L, and
+  // takes its first request at open_edge, the first aclk edge at or after E + 7.
+  int          reset_low_edge = -1;
+  int          reset_high_edge = -1;
+  bit          reset_low_aclk = 1'b0;
+  int          reset_stop_edge = -1;
+  int          reset_open_edge = -1;
+  bit          reset_low_judged = 1'b0;
+  bit          reset_high_judged = 1'b0;
+  bit          reset_edge_offered = 1'b0;
 
   int axi_response_delay = 0;
   int write_first_edge = 0;
@@ -655,6 +677,7 @@ module tench_rld_tb;
   always @(posedge clk) begin
     edge_now = cycle + 1;
     units_reset = !rstn_last;
+    track_reset_edges();
     if (reset_acted) begin
       check_hist_out();
       check_res_in();
@@ -676,6 +699,26 @@ module tench_rld_tb;
     rstn_last = rst_n;
   end
 
+  // Only a reset that follows a completed one is judged from its first edge, so that a netlist
+  // from a random start is not judged before reset has acted. The AXI edges are judged only on the
+  // chip's aclk, not in test mode.
+  task automatic track_reset_edges();
+    if (!rst_n && rstn_last) begin
+      reset_low_edge = edge_now;
+      reset_low_aclk = aclk_phase;
+      reset_stop_edge = aclk_phase ? edge_now : edge_now + 1;
+      reset_high_edge = -1;
+      reset_open_edge = -1;
+      reset_low_judged = axi_reset_seen && !axi_check_off && !scan_mode;
+      reset_edge_offered = 1'b0;
+    end
+    if (rst_n && !rstn_last) begin
+      reset_high_edge = edge_now;
+      reset_open_edge = aclk_phase ? edge_now + 8 : edge_now + 7;
+      reset_high_judged = !axi_check_off && !scan_mode;
+    end
+  endtask
+
   // Everything inside the block is lost at a reset edge
   task automatic clear_on_reset();
     if (packet_fill != 0) begin
@@ -685,6 +728,7 @@ module tench_rld_tb;
     expected_packets.delete();
     upstream_queue.delete();
     credits = 0;
+    reset_word_due = 1'b1;
     model_enable = 1'b0;
     model_id = '0;
   endtask
@@ -764,6 +808,17 @@ module tench_rld_tb;
 
   task automatic check_res_in();
     upstream_taken = 1'b0;
+    if (edge_now == reset_low_edge + 1) begin
+      reset_edge_offered = res_in_valid;
+      if (seen_res_in_ready !== 1'b0) begin
+        if (res_in_valid) begin
+          fail($sformatf("res_in_ready high at L+1, so upstream word %08h is taken at the first reset edge",
+                         res_in_data));
+        end else begin
+          fail("res_in_ready high at L+1");
+        end
+      end
+    end
     if (outputs_reset) begin
       if (seen_res_in_ready !== 1'b0) begin
         fail("res_in_ready high during reset");
@@ -791,6 +846,12 @@ module tench_rld_tb;
       res_out_held = 1'b0;
       return;
     end
+
+    // Edge E+1 loads the reset word into the empty hop, whatever res_out_ready does
+    if (edge_now == reset_high_edge + 2 && (seen_res_out_valid !== 1'b1 || seen_res_out_data !== RESET_WORD)) begin
+      fail($sformatf("res_out_valid %0d, res_out_data %08h after edge E+1, expected the reset word %08h",
+                     seen_res_out_valid, seen_res_out_data, RESET_WORD));
+    end
     if (res_out_held && (seen_res_out_valid !== 1'b1 || seen_res_out_data !== res_out_held_data)) begin
       fail($sformatf("res_out word %08h withdrawn or changed before res_out_ready", res_out_held_data));
     end
@@ -803,8 +864,19 @@ module tench_rld_tb;
 
   task automatic collect_word(input logic [31:0] word);
     logic [31:0] upstream;
-    if (word[31:30] == 2'd3) begin
-      fail($sformatf("res_out word %08h has type 3", word));
+
+    // Exactly one reset word, and only as the first word after each reset. The bench sends none
+    // upstream, so every reset word comes from this instance.
+    if (reset_word_due) begin
+      reset_word_due = 1'b0;
+      if (word === RESET_WORD) begin
+        reset_words++;
+        return;
+      end
+      fail($sformatf("first res_out word after the reset is %08h, not the reset word %08h", word, RESET_WORD));
+    end
+    if (word[31:30] == WORD_RESET) begin
+      fail($sformatf("res_out word %08h of type 3 where no reset word is due", word));
       return;
     end
     if (word[29:27] != case_source) begin
@@ -925,7 +997,13 @@ module tench_rld_tb;
     if (axi_check_off) begin
       return;
     end
+    check_axi_reset();
     if (reset_run >= 10) begin
+      // Every request accepted before the aclk reset has been answered by now
+      if (axi_reset_seen && (writes_open != 0 || reads_open != 0)) begin
+        fail($sformatf("%0d writes and %0d reads accepted before the reset at edge %0d were never answered",
+                       writes_open, reads_open, reset_low_edge));
+      end
       axi_reset_seen = 1'b1;
       if (seen_s_axi_awready || seen_s_axi_wready || seen_s_axi_arready) begin
         fail("AXI ready high during reset");
@@ -983,6 +1061,7 @@ module tench_rld_tb;
 
     if (seen_s_axi_bvalid && s_axi_bready) begin
       b_edge = edge_now;
+      write_responses++;
       if (writes_open == 0) begin
         fail("write response without a write");
       end else begin
@@ -990,6 +1069,9 @@ module tench_rld_tb;
       end
     end
     if (seen_s_axi_rvalid && s_axi_rready) begin
+      r_edge = edge_now;
+      r_data = seen_s_axi_rdata;
+      read_responses++;
       if (reads_open == 0) begin
         fail("read response without a read");
       end else begin
@@ -999,6 +1081,7 @@ module tench_rld_tb;
     if (s_axi_awvalid && seen_s_axi_awready) begin
       aw_edge = edge_now;
       writes_open++;
+      write_accepts++;
     end
     if (s_axi_wvalid && seen_s_axi_wready) begin
       w_edge = edge_now;
@@ -1006,6 +1089,37 @@ module tench_rld_tb;
     if (s_axi_arvalid && seen_s_axi_arready) begin
       ar_edge = edge_now;
       reads_open++;
+      read_accepts++;
+    end
+  endtask
+
+  // From the slave's stop edge until its open edge every ready is low, so nothing is accepted after L
+  // but at L + 1 when L lies between aclk edges. A request that waits at the open edge is taken there.
+  task automatic check_axi_reset();
+    string where;
+    string phase;
+    if (reset_low_edge < 0) begin
+      return;
+    end
+    phase = reset_low_aclk ? "on" : "between";
+    where = $sformatf("L+%0d (L = %0d, %s aclk edges)", edge_now - reset_low_edge, reset_low_edge, phase);
+    if (reset_low_judged && edge_now > reset_stop_edge && (reset_open_edge < 0 || edge_now < reset_open_edge)) begin
+      if (seen_s_axi_awready || seen_s_axi_wready) begin
+        fail({"awready or wready high at ", where, s_axi_awvalid ? string'(", write accepted") : string'("")});
+      end
+      if (seen_s_axi_arready) begin
+        fail({"arready high at ", where, s_axi_arvalid ? string'(", read accepted") : string'("")});
+      end
+    end
+    if (reset_high_judged && edge_now == reset_open_edge) begin
+      if (s_axi_arvalid && reads_open == 0 && !seen_s_axi_arready) begin
+        fail($sformatf("read waiting through the reset not accepted at E+%0d, the first aclk edge from E+7",
+                       edge_now - reset_high_edge));
+      end
+      if (s_axi_awvalid && s_axi_wvalid && writes_open == 0 && !seen_s_axi_awready) begin
+        fail($sformatf("write waiting through the reset not accepted at E+%0d, the first aclk edge from E+7",
+                       edge_now - reset_high_edge));
+      end
     end
   endtask
 
@@ -1406,7 +1520,7 @@ module tench_rld_tb;
       end
     end
     wait_upstream_drained();
-    wait_status_idle("after reset");
+    expect_reset_word("after reset");
     fragment = fragment_beats != 0;
     expect_reg(REG_CTRL, 32'd0, 32'h1, "CTRL after reset");
     expect_reg(REG_ID, 32'd0, 32'h7, "ID after reset");
@@ -1583,12 +1697,94 @@ module tench_rld_tb;
     $display("FIGURE idle_end_ns %0d", round_ns(idle_end));
   endtask
 
+  // Requests against a reset
+
+  // One request, first valid at aclk edge present_edge and held until it is taken, against rst_n low
+  // for 16 cycles from edge low_edge. The master drives at the slots like the one above, keeps
+  // bready and rready high and returns once the reset is over and its request is answered.
+  task automatic request_across_reset(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                      input int present_edge, input int low_edge, output int accept_edge);
+    int responses;
+    bit taken;
+    responses = write ? write_responses : read_responses;
+    accept_edge = -1;
+    taken = 1'b0;
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    if (cycle + 1 >= present_edge || cycle + 1 >= low_edge) begin
+      fail("bench placed a request or a reset in the past");
+    end
+    forever begin
+      if (cycle == low_edge - 1) begin
+        rst_n = 1'b0;
+        reset_count++;
+      end
+      if (cycle == low_edge + RESET_CYCLES - 1) begin
+        rst_n = 1'b1;
+      end
+      if (aclk_phase) begin
+        if (taken) begin
+          s_axi_awvalid = 1'b0;
+          s_axi_wvalid = 1'b0;
+          s_axi_arvalid = 1'b0;
+          s_axi_awaddr = 12'(payload_word());
+          s_axi_araddr = 12'(payload_word());
+          s_axi_wdata = payload_word();
+          taken = 1'b0;
+        end
+        if (cycle + 1 == present_edge) begin
+          if (write) begin
+            s_axi_awaddr = address;
+            s_axi_wdata = data;
+            s_axi_wstrb = 4'hF;
+            s_axi_awvalid = 1'b1;
+            s_axi_wvalid = 1'b1;
+          end else begin
+            s_axi_araddr = address;
+            s_axi_arvalid = 1'b1;
+          end
+        end
+        taken = write ? s_axi_awvalid && s_axi_awready && s_axi_wready : s_axi_arvalid && s_axi_arready;
+        if (taken) accept_edge = cycle + 1;
+      end
+      if (cycle > low_edge + RESET_CYCLES + 12 && accept_edge >= 0 && !taken
+          && (write ? write_responses : read_responses) != responses) begin
+        break;
+      end
+      if (cycle > low_edge + RESET_CYCLES + 200) begin
+        if (accept_edge < 0) begin
+          fail($sformatf("request to %03h not accepted by E+200", address));
+        end else begin
+          fail($sformatf("request to %03h accepted but not answered by E+200", address));
+        end
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+        break;
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  // STATUS.idle counts a pending reset word, so once it reads 1 the reset word has left
+  task automatic expect_reset_word(input string what);
+    wait_status_idle(what);
+    if (reset_word_due) begin
+      fail($sformatf("%s: no reset word on res_out by the time STATUS.idle is set", what));
+    end
+  endtask
+
   // Test reset
 
   task automatic test_reset();
     logic [31:0] status;
     int first;
     int cut;
+    int low;
+    int accept;
+    int opened;
+    int requests_before;
+    string side;
 
     // From a random start, with a point for this ID right after the reset
     first = outcomes.size();
@@ -1657,6 +1853,37 @@ module tench_rld_tb;
     for (int slot = 0; slot < KERNELS; slot += 9) begin
       expect_kernel(slot, kernel_table[slot], "kernel table after four resets");
     end
+
+    // A fresh upstream word in every cycle meets the reset edge in both aclk phases. res_in_ready
+    // must be low from L on, so that no word is taken at L + 1.
+    upstream_percent = 100;
+    for (int i = 0; i < 4; i++) begin
+      wait_cycles(24 + i);
+      reset_block(1'b0);
+      if (!reset_edge_offered) begin
+        fail("bench offered no upstream word at L+1");
+      end
+    end
+    upstream_percent = 0;
+
+    // A STATUS read presented during the reset and held, with E on an aclk edge and between them
+    for (int phase = 0; phase < 2; phase++) begin
+      axi_slot();
+      low = cycle + 3 + phase;
+      requests_before = read_accepts;
+      request_across_reset(1'b0, REG_STATUS, 32'd0, low + 6 + phase, low, accept);
+      opened = low + RESET_CYCLES + (phase == 0 ? 8 : 7);
+      side = phase == 0 ? "on" : "between";
+      if (accept != opened) begin
+        fail($sformatf("STATUS read held through the reset accepted at E+%0d, expected E+%0d (E %s aclk edges)",
+                       accept - low - RESET_CYCLES, opened - low - RESET_CYCLES, side));
+      end
+      if (read_accepts - requests_before != 1) begin
+        fail($sformatf("%0d reads accepted for one held STATUS read", read_accepts - requests_before));
+      end
+      expect_reset_word("reset with a STATUS read held");
+    end
+    after_reset(1'b0);
   endtask
 
   // Test reset_axi
@@ -1766,6 +1993,141 @@ module tench_rld_tb;
     first = outcomes.size();
     send_local(0);
     drain(first + 1, "reset_axi: point after test mode");
+
+    // Each kind of request against the reset edge, then a reset that leaves the registers clear
+    for (int kind = 0; kind < 4; kind++) begin
+      requests_against_reset(kind);
+    end
+    reset_block(1'b0);
+    after_reset(1'b0);
+  endtask
+
+  // A request first valid at aclk edge P against a reset from L = P + lead, for lead -4 to 9. A
+  // request cut by the reset is answered, a cut commit leaves the old or the new word, and a cut
+  // table read returns its word or zero. Commits write the inverted word, so that old and new
+  // differ in both halves.
+  localparam int REQUEST_WRITE = 0;
+  localparam int REQUEST_READ = 1;
+  localparam int REQUEST_COMMIT = 2;
+  localparam int REQUEST_TABLE_READ = 3;
+
+  function automatic string from_low(input int edge_index, input int low_edge);
+    return edge_index >= low_edge ? $sformatf("L+%0d", edge_index - low_edge) : $sformatf("L-%0d", low_edge - edge_index);
+  endfunction
+
+  task automatic requests_against_reset(input int kind);
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [63:0] word;
+    logic [31:0] expected;
+    logic [11:0] address;
+    logic [31:0] data;
+    int write_base[2];
+    int read_base[2];
+    int slot;
+    int present;
+    int accept;
+    int response;
+    bit write;
+    bit answered;
+    bit taken_before;
+    bit cut;
+    bit early;
+    bit stray;
+    string name;
+    string what;
+    string outcome;
+    string pattern;
+
+    name = kind == REQUEST_WRITE ? "THRESHOLD write" : kind == REQUEST_READ ? "STATUS read" :
+           kind == REQUEST_COMMIT ? "kernel commit" : "kernel read";
+    write = kind == REQUEST_WRITE || kind == REQUEST_COMMIT;
+    pattern = "";
+    for (int lead = 9; lead >= -4; lead--) begin
+      slot = 60 + 16 * (kind - REQUEST_COMMIT) + lead + 4;
+      old_word = kernel_table[slot];
+      new_word = ~old_word;
+      expected = 32'd0;
+      case (kind)
+        REQUEST_WRITE: begin
+          address = REG_THRESHOLD;
+          data = 32'h0000_1000 + 32'(lead + 4);
+        end
+        REQUEST_READ: begin
+          address = REG_STATUS;
+          data = 32'd0;
+        end
+        REQUEST_COMMIT: begin
+          reg_write(REG_KERNEL + 12'(8 * slot), new_word[31:0]);
+          address = REG_KERNEL + 12'(8 * slot + 4);
+          data = new_word[63:32];
+        end
+        default: begin
+          address = REG_KERNEL + 12'(8 * slot + 4 * (lead & 1));
+          data = 32'd0;
+          expected = lead & 1 ? old_word[63:32] : old_word[31:0];
+        end
+      endcase
+      write_base = '{write_accepts, write_responses};
+      read_base = '{read_accepts, read_responses};
+      axi_slot();
+      present = cycle + 13;
+      request_across_reset(write, address, data, present, present + lead, accept);
+      what = $sformatf("%s presented at %s and accepted at %s", name, from_low(present, present + lead),
+                       from_low(accept, present + lead));
+
+      // One accept and one response on the request's channel, none on the other
+      if (write_accepts - write_base[0] != int'(write) || write_responses - write_base[1] != int'(write)
+          || read_accepts - read_base[0] != int'(!write) || read_responses - read_base[1] != int'(!write)) begin
+        fail($sformatf("%s: %0d writes accepted and %0d answered, %0d reads accepted and %0d answered", what,
+                       write_accepts - write_base[0], write_responses - write_base[1], read_accepts - read_base[0],
+                       read_responses - read_base[1]));
+      end
+
+      // A cut request was accepted by the stop edge and not answered by then. It must be
+      // answered at the stop edge, so its response is taken one aclk cycle later.
+      answered = write ? write_responses != write_base[1] : read_responses != read_base[1];
+      response = write ? b_edge : r_edge;
+      taken_before = accept >= 0 && accept <= reset_stop_edge;
+      early = answered && response <= reset_stop_edge;
+      cut = taken_before && !early;
+      stray = accept > reset_stop_edge && accept < reset_open_edge;
+      if (cut && answered && response != reset_stop_edge + 2) begin
+        fail($sformatf("%s: response taken at %s, not at %s", what, from_low(response, present + lead),
+                       from_low(reset_stop_edge + 2, present + lead)));
+      end
+      outcome = answered ? "" : "-";
+
+      // The checker has failed an accept between the stop and open edges, which leaves nothing to expect
+      case (stray ? -1 : kind)
+        REQUEST_WRITE: begin
+          expect_reg(REG_THRESHOLD, taken_before ? 32'd0 : data, 32'hFFFF, {what, ", THRESHOLD after the reset"});
+        end
+        REQUEST_COMMIT: begin
+          read_kernel(slot, word);
+          outcome = {outcome, word === old_word ? "o" : word === new_word ? "n" : "x"};
+          if (early ? word !== new_word : cut ? word !== old_word && word !== new_word : word[63:32] !== new_word[63:32]) begin
+            fail($sformatf("%s: kernel %0d reads %016h (old %016h, new %016h)", what, slot, word, old_word, new_word));
+          end
+          write_kernel(slot, old_word);
+        end
+        REQUEST_TABLE_READ: begin
+          if (answered) begin
+            outcome = r_data === expected ? "w" : r_data === 32'd0 ? "z" : "x";
+          end
+          if (answered && cut && r_data !== expected && r_data !== 32'd0) begin
+            fail($sformatf("%s: read returned %08h, expected %08h or zero", what, r_data, expected));
+          end else if (answered && !cut && r_data !== expected) begin
+            fail($sformatf("%s: read returned %08h, expected %08h", what, r_data, expected));
+          end
+        end
+        default: ;
+      endcase
+      expect_reset_word(what);
+      what = from_low(accept, present + lead);
+      pattern = {pattern, " ", what.substr(1, what.len() - 1), outcome};
+    end
+    $display("reset_axi: %s presented from L-9 to L+4, accepted at:%s", name, pattern);
   endtask
 
   // Continuous reads of CONFIG, counting the responses. The AXI checker stays off until the next
@@ -2561,8 +2923,11 @@ module tench_rld_tb;
     if (expected_packets.size() != 0) begin
       fail($sformatf("%0d result packets never arrived", expected_packets.size()));
     end
-    $display("%s: %0d cycles, %0d result packets, %0d upstream words, %0d credit words", test_name, cycle,
-             outcomes.size(), upstream_words, credit_edges.size());
+    if (reset_word_due) begin
+      fail("no reset word on res_out after the last reset");
+    end
+    $display("%s: %0d cycles, %0d result packets, %0d upstream words, %0d credit words, %0d reset words of %0d resets",
+             test_name, cycle, outcomes.size(), upstream_words, credit_edges.size(), reset_words, reset_count);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
