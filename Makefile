@@ -285,7 +285,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # The project's own checks, one target each
-.PHONY: check-clock-tree check-vt-mix check-power-ratio four-state-sim row-sim check-liberty check-abutment checks
+.PHONY: check-clock-tree check-vt-mix check-power-ratio four-state-sim row-sim check-liberty check-abutment gate-sim checks
 
 check-clock-tree:
 	openroad -no_init -exit scripts/check_clock_tree.tcl
@@ -308,13 +308,18 @@ check-liberty:
 check-abutment:
 	openroad -no_init -exit scripts/check_abutment.tcl
 
-checks: check-clock-tree check-vt-mix check-power-ratio four-state-sim row-sim check-liberty check-abutment
+# The bench on both netlists with the divider modelled as in the RTL, in place of sign-off's gatesim (tb/pending)
+gate-sim:
+	GATE_NETLIST=$(BUILD_DIR)/1_synth.v GATE_BUILD=build/checks/gate_sim_synth bash scripts/gate_sim.sh
+	GATE_NETLIST=$(BUILD_DIR)/6_final.v GATE_BUILD=build/checks/gate_sim_final bash scripts/gate_sim.sh
+
+checks: check-clock-tree check-vt-mix check-power-ratio four-state-sim row-sim check-liberty check-abutment gate-sim
 
 # The same checks on the leakage ECO's database, each in build folders of its own. The four-state run is
 # of the RTL, which the ECO does not change; it runs here too, so that both lists are whole.
 LEAKAGE_CHECKS := build/checks_leakage
 .PHONY: leakage-check-floorplan leakage-check-clock-tree leakage-check-vt-mix leakage-check-power-ratio \
-  leakage-four-state-sim leakage-check-liberty leakage-check-abutment leakage-check-leakage checks-leakage
+  leakage-four-state-sim leakage-check-liberty leakage-check-abutment leakage-check-leakage leakage-gate-sim checks-leakage
 
 leakage-check-floorplan:
 	FLOORPLAN_ODB=$(LEAKAGE_DIR)/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl
@@ -347,5 +352,8 @@ leakage-check-leakage:
 	LEAKAGE_AFTER_ODB=$(LEAKAGE_DIR)/6_final.odb LEAKAGE_AFTER_SPEF=$(LEAKAGE_DIR)/views/tench_rld_SS.spef \
 	  LEAKAGE_BUILD=$(LEAKAGE_CHECKS)/leakage bash scripts/check_leakage.sh
 
+leakage-gate-sim:
+	GATE_NETLIST=$(LEAKAGE_DIR)/6_final.v GATE_BUILD=$(LEAKAGE_CHECKS)/gate_sim bash scripts/gate_sim.sh
+
 checks-leakage: leakage-check-floorplan leakage-check-clock-tree leakage-check-vt-mix leakage-check-power-ratio \
-  leakage-four-state-sim leakage-check-liberty leakage-check-abutment leakage-check-leakage
+  leakage-four-state-sim leakage-check-liberty leakage-check-abutment leakage-check-leakage leakage-gate-sim

@@ -20,8 +20,6 @@ done
 mkdir -p "$build"
 
 # Cell models
-# Yosys writes a model of every kit cell from its Liberty function and leaves out the clock gates, whose
-# function is a state table, so we write those here. Cells without Liberty (taps, fill) get empty modules.
 libraries=$(tclsh <<'EOF'
 source flow/tench_rld/setup.tcl
 source flow/lib/kit.tcl
@@ -31,41 +29,7 @@ EOF
 read_commands=$(for library in $libraries; do printf 'read_liberty -ignore_miss_func %s; ' "$library"; done)
 yosys -q -p "$read_commands write_verilog -noattr $build/cells_raw.v" > "$build/cells.log" 2>&1 \
     || fail "Yosys could not read the kit's Liberty, log in $build/cells.log"
-
-python3 - "$netlist" "$build" $libraries <<'EOF' || fail "cell models could not be written"
-import gzip
-import re
-import sys
-
-netlist, build, libraries = sys.argv[1], sys.argv[2], sys.argv[3:]
-
-gates = set()
-for library in libraries:
-    opener = gzip.open if library.endswith(".gz") else open
-    with opener(library, "rt") as stream:
-        gates.update(re.findall(r"cell\s*\(\s*\"?(ICG\w+?)\"?\s*\)", stream.read()))
-
-with open(f"{build}/cells_raw.v") as stream:
-    models = stream.read()
-modelled = set(re.findall(r"^module\s+(\w+)", models, re.M)) | gates | {"fakeram_256x64", "fakeram7_128x64"}
-
-with open(netlist) as stream:
-    used = set(re.findall(r"^\s*(\w+)\s+\\?[\w.$\[\]\\]+\s*\(", stream.read(), re.M))
-used -= {"module", "input", "output", "wire", "assign"}
-
-with open(f"{build}/cells.v", "w") as stream:
-    stream.write("// verilator tracing_off\n")
-    stream.write(models)
-    for gate in sorted(gates):
-        stream.write(f"\nmodule {gate} (input CLK, input ENA, input SE, output GCLK);\n"
-                     "  reg open_q;\n"
-                     "  always @* if (!CLK) open_q = ENA | SE;\n"
-                     "  assign GCLK = CLK & open_q;\n"
-                     "endmodule\n")
-    for cell in sorted(used - modelled):
-        stream.write(f"\nmodule {cell} ();\nendmodule\n")
-print(f"cell models: {len(used & modelled)} kinds modelled, empty: {' '.join(sorted(used - modelled)) or 'none'}")
-EOF
+python3 scripts/gate_models.py "$netlist" "$build" $libraries || fail "cell models could not be written"
 
 # VCD of one window
 # The bench writes no files, so a module bound into the block dumps the window and ends the run there.
@@ -97,7 +61,7 @@ EOF
 printf '`verilator_config\npublic_flat_rw -module "tench_rld_tb" -var "*"\n' > "$build/trace.vlt"
 verilator --binary --timing --trace-vcd --trace-depth 2 --trace-underscore -j 2 -Wno-fatal -Wno-lint -Wno-style \
     --top-module tench_rld_tb -Mdir "$build/obj" -o sim "$build/trace.vlt" \
-    "$build/cells.v" models/fakeram_256x64.sv models/fakeram7_128x64.sv "$netlist" tb/tench_rld_tb.sv \
+    "$build/cells.v" models/fakeram_256x64.sv models/fakeram7_128x64.sv "$build/netlist.v" tb/tench_rld_tb.sv \
     "$build/power_dump.sv" > "$build/verilator.log" 2>&1 \
     || fail "Verilator could not build the netlist, log in $build/verilator.log"
 

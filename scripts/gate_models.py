@@ -1,0 +1,81 @@
+#!/usr/bin/env python3
+"""Kit cell models for the project's gate-level simulations of a netlist.
+
+    scripts/gate_models.py NETLIST BUILD LIBERTY...
+
+Reads BUILD/cells_raw.v, which Yosys writes from the kit's Liberty, and writes BUILD/cells.v and
+BUILD/netlist.v, a copy of NETLIST for those models. Yosys leaves out the clock gates, whose function
+is a state table, so we write those here, and cells without Liberty (taps, fill) get empty modules.
+
+The aclk divider's cell gets a twin whose flop is a blocking assignment, and the netlist's copy names
+the twin. Written as the other flops are, the divider's output would change in the same update as
+every clk flop, and the aclk flops at a shared edge would take the clk flops' new values, where the
+hold check makes the silicon take the old ones. As in the RTL, aclk then rises in the same step as clk.
+"""
+import gzip
+import re
+import sys
+
+DIVIDER = "u_clock_reset.aclk_divided$_DFF_P_"
+SRAMS = {"fakeram_256x64", "fakeram7_128x64"}
+
+
+def fail(message):
+    print(f"gate_models: FAIL {message}")
+    sys.exit(1)
+
+
+netlist, build, libraries = sys.argv[1], sys.argv[2], sys.argv[3:]
+
+# Clock gates of the kit
+gates = set()
+for library in libraries:
+    opener = gzip.open if library.endswith(".gz") else open
+    with opener(library, "rt") as stream:
+        gates.update(re.findall(r"cell\s*\(\s*\"?(ICG\w+?)\"?\s*\)", stream.read()))
+
+# Kit models
+with open(f"{build}/cells_raw.v") as stream:
+    raw = stream.read()
+modules = {match.group(1): match.group(0)
+           for match in re.finditer(r"^module\s+(\w+)\b.*?^endmodule\n", raw, re.M | re.S)}
+if not modules:
+    fail(f"no module in {build}/cells_raw.v")
+flop_assignment = re.compile(r"(always @\(posedge \w+\)\s*\n\s*\S+) <= ")
+
+# The divider's cell, renamed in the netlist copy
+with open(netlist) as stream:
+    text = stream.read()
+divider = re.compile(r"^(\s*)(\w+)(\s+\\" + re.escape(DIVIDER) + r"\s*\()", re.M)
+found = divider.findall(text)
+if len(found) != 1:
+    fail(f"{netlist} has {len(found)} instances named {DIVIDER}, expected one")
+divider_cell = found[0][1]
+if divider_cell not in modules or not flop_assignment.search(modules[divider_cell]):
+    fail(f"the divider's cell {divider_cell} has no flop model")
+twin = f"{divider_cell}_clock_root"
+twin_model = flop_assignment.sub(lambda match: match.group(1) + " = ", modules[divider_cell])
+twin_model = re.sub(rf"^module\s+{divider_cell}\b", f"module {twin}", twin_model, flags=re.M)
+text = divider.sub(lambda match: match.group(1) + twin + match.group(3), text)
+with open(f"{build}/netlist.v", "w") as stream:
+    stream.write(text)
+
+used = set(re.findall(r"^\s*(\w+)\s+\\?[\w.$\[\]\\]+\s*\(", text, re.M))
+used -= {"module", "input", "output", "wire", "assign", twin}
+modelled = set(modules) | gates | SRAMS
+
+with open(f"{build}/cells.v", "w") as stream:
+    stream.write("// verilator tracing_off\n")
+    for name in sorted(modules):
+        stream.write(modules[name])
+    stream.write(twin_model)
+    for gate in sorted(gates):
+        stream.write(f"\nmodule {gate} (input CLK, input ENA, input SE, output GCLK);\n"
+                     "  reg open_q;\n"
+                     "  always @* if (!CLK) open_q = ENA | SE;\n"
+                     "  assign GCLK = CLK & open_q;\n"
+                     "endmodule\n")
+    for cell in sorted(used - modelled):
+        stream.write(f"\nmodule {cell} ();\nendmodule\n")
+print(f"cell models: {len(used & modelled)} kinds modelled, divider {twin}, "
+      f"empty: {' '.join(sorted(used - modelled)) or 'none'}")
