@@ -20,16 +20,7 @@ done
 mkdir -p "$build"
 
 # Cell models
-libraries=$(tclsh <<'EOF'
-source flow/tench_rld/setup.tcl
-source flow/lib/kit.tcl
-puts [concat {*}[lmap flavour $vt_flavours {kit_files TC_NLDM_LIB_FILES_T $flavour}]]
-EOF
-) || fail "the kit's Liberty list could not be read"
-read_commands=$(for library in $libraries; do printf 'read_liberty -ignore_miss_func %s; ' "$library"; done)
-yosys -q -p "$read_commands write_verilog -noattr $build/cells_raw.v" > "$build/cells.log" 2>&1 \
-    || fail "Yosys could not read the kit's Liberty, log in $build/cells.log"
-python3 scripts/gate_models.py "$netlist" "$build" $libraries || fail "cell models could not be written"
+python3 scripts/gate_models.py "$netlist" "$build" || fail "cell models could not be written"
 
 # VCD of one window
 # The bench writes no files, so a module bound into the block dumps the window and ends the run there.

@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 """Kit cell models for the project's gate-level simulations of a netlist.
 
-    scripts/gate_models.py NETLIST BUILD LIBERTY...
+    scripts/gate_models.py NETLIST BUILD
 
-Reads BUILD/cells_raw.v, which Yosys writes from the kit's Liberty, and writes BUILD/cells.v and
-BUILD/netlist.v, a copy of NETLIST for those models. Yosys leaves out the clock gates, whose function
-is a state table, so we write those here, and cells without Liberty (taps, fill) get empty modules.
+Writes BUILD/cells.v, the models of the kit's typical Liberty through Yosys, and BUILD/netlist.v, a
+copy of NETLIST for those models. Yosys leaves out the clock gates, whose function is a state table,
+so we write those here, and cells without Liberty (taps, fill) get empty modules.
 
 The aclk divider's cell gets a twin whose flop is a blocking assignment, and the netlist's copy names
 the twin. Written as the other flops are, the divider's output would change in the same update as
@@ -14,6 +14,7 @@ hold check makes the silicon take the old ones. As in the RTL, aclk then rises i
 """
 import gzip
 import re
+import subprocess
 import sys
 
 DIVIDER = "u_clock_reset.aclk_divided$_DFF_P_"
@@ -25,7 +26,20 @@ def fail(message):
     sys.exit(1)
 
 
-netlist, build, libraries = sys.argv[1], sys.argv[2], sys.argv[3:]
+netlist, build = sys.argv[1], sys.argv[2]
+
+# Kit models through Yosys
+listing = subprocess.run(["tclsh"], input="source flow/tench_rld/setup.tcl\nsource flow/lib/kit.tcl\n"
+                         "puts [concat {*}[lmap flavour $vt_flavours {kit_files TC_NLDM_LIB_FILES_T $flavour}]]\n",
+                         capture_output=True, text=True)
+libraries = listing.stdout.split()
+if listing.returncode != 0 or not libraries:
+    fail("the kit's Liberty list could not be read")
+reads = "".join(f"read_liberty -ignore_miss_func {library}; " for library in libraries)
+with open(f"{build}/cells.log", "w") as log:
+    if subprocess.run(["yosys", "-q", "-p", f"{reads}write_verilog -noattr {build}/cells_raw.v"],
+                      stdout=log, stderr=subprocess.STDOUT).returncode != 0:
+        fail(f"Yosys could not read the kit's Liberty, log in {build}/cells.log")
 
 # Clock gates of the kit
 gates = set()

@@ -17,16 +17,7 @@ rm -rf "$build"
 mkdir -p "$build/runs"
 
 # Cell models
-libraries=$(tclsh <<'TCL'
-source flow/tench_rld/setup.tcl
-source flow/lib/kit.tcl
-puts [concat {*}[lmap flavour $vt_flavours {kit_files TC_NLDM_LIB_FILES_T $flavour}]]
-TCL
-) || fail "the kit's Liberty list could not be read"
-read_commands=$(for library in $libraries; do printf 'read_liberty -ignore_miss_func %s; ' "$library"; done)
-yosys -q -p "$read_commands write_verilog -noattr $build/cells_raw.v" > "$build/cells.log" 2>&1 \
-    || fail "Yosys could not read the kit's Liberty, log in $build/cells.log"
-python3 scripts/gate_models.py "$netlist" "$build" $libraries || fail "no cell models for $netlist"
+python3 scripts/gate_models.py "$netlist" "$build" || fail "no cell models for $netlist"
 
 # Bench on the netlist
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tench_rld_tb -Mdir "$build/obj" -o sim \
