@@ -16,7 +16,7 @@ PROOFS = Path("tests/proofs")
 # sign-off draws that no test catches, and the controls are mutants that the testbench catches,
 # kept to show that each proof can fail.
 MUTANTS = {
-    # Survivor 28: rise1 reads 1 in the select of open_value_next only. The assignment is moved
+    # Survivor 27 (28 before the reset repairs): rise1 reads 1 in the select of open_value_next only. The assignment is moved
     # ahead of the branch, where nothing reads open_value_next before the branch writes the same
     # value again.
     "picker_rise1_high": {
@@ -31,7 +31,7 @@ MUTANTS = {
         "old": "        open_value_next = compare_value1;\n",
         "new": "",
     },
-    # Survivor 30 of the default draw
+    # Survivor 29 of the default draw (30 before the reset repairs)
     "rl_state2_high": {
         "region": "rl",
         "file": "rtl/tench_rl.sv",

@@ -17,7 +17,7 @@ both FAIL, and `run.sh` then exits non-zero.
 
 ## Picker
 
-Survivor 28 holds rise1 at 1 in the select of `open_value_next`. The miter compares two free-standing
+Survivor 27 of the default draw holds rise1 at 1 in the select of `open_value_next`. The miter compares two free-standing
 pickers at every output in every cycle, with all picker inputs free, which covers every stream the RL
 engine can send. pdr proves it in 9 seconds, after a bounded search of 120 seconds, because
 `open_value_q` is only read while the plateau is open, and then every bin since its start has had
@@ -25,7 +25,7 @@ the same value.
 
 ## RL clock region
 
-Survivors 30 (state[2] stuck at 1 in `state != IDLE`) and 15 of the seed 1 draw (`u_gate_rl.enable`
+Survivors 29 (state[2] stuck at 1 in `state != IDLE`) and 15 of the seed 1 draw (`u_gate_rl.enable`
 stuck at 1 at the ICG) both keep `rl_clk` running while the engine is idle. Only `u_rl`, `u_picker`
 and the gate sit on `rl_clk`, and every SRAM wrapper runs on `clk`. The region is cut out of
 `tench_rld` by `submod`, so that its ports are the block's own nets, and the SRAM read words and all
@@ -72,18 +72,19 @@ strengthened miter can come from the free products.
 
 ## Results
 
-From `tests/proofs/run.sh` (899 s, exit 0) and `tests/proofs/run.sh rl_enable_low picker_rise1_low`
-(180 s, exit 1), both with the default limit, on the RTL of commit cf0b162. A second run of all five
-in one command gave the same verdicts in 1,071 s, with the RL survivors' miter stages at 268 and
-274 s:
+The draws are those of the RTL with the reset repairs (commit cd8ebc9), where the default draw
+numbers the picker survivor 27 and the RL one 29 (28 and 30 on earlier RTL). On that RTL one command,
+`tests/proofs/run.sh picker_rise1_high rl_state2_high rl_gate_enable_high rl_enable_low
+picker_rise1_low` with the default limit, gave the verdicts below in 838 s (exit 1, from the two
+controls). The times of the earlier RTL (commit cf0b162) are in parentheses:
 
 | Mutant | Verdict | Time | Engines |
 | --- | --- | --- | --- |
-| picker_rise1_high (survivor 28) | proved | 129 s | bounded search (12 frames), pdr |
-| rl_state2_high (survivor 30) | proved | 395 s | BDD reachability, pdr, bounded search (27 frames), k-induction |
-| rl_gate_enable_high (seed 1 survivor 15) | proved | 374 s | BDD reachability, pdr, bounded search (27 frames), k-induction |
-| picker_rise1_low (control) | counterexample in frame 5 at `echo_value` | 2 s | bounded search |
-| rl_enable_low (control) | counterexample in frame 2 at `pkt_reserve` and `rl_idle` | 178 s | bounded search |
+| picker_rise1_high (survivor 27) | proved | 128 s (129) | bounded search (12 frames), pdr |
+| rl_state2_high (survivor 29) | proved | 295 s (395) | BDD reachability, pdr, bounded search (27 frames), k-induction |
+| rl_gate_enable_high (seed 1 survivor 15) | proved | 308 s (374) | BDD reachability, pdr, bounded search (27 frames), k-induction |
+| picker_rise1_low (control) | counterexample in frame 5 at `echo_value` | 1 s (2) | bounded search |
+| rl_enable_low (control) | counterexample in frame 2 at `pkt_reserve` and `rl_idle` | 106 s (178) | bounded search |
 
 On both RL survivors the lemma stage took 32 to 35 seconds with BDD reachability and the idle stage
 1 second with pdr (an invariant of 14 clauses). The miter stage took about 260 seconds, of which the
@@ -91,7 +92,7 @@ bounded search on the plain miter used 120 seconds (27 frames, no difference), t
 8 seconds and the step case 80 to 90 seconds on the strengthened miter (6,333 latches, 94,378 AND
 nodes).
 
-Two changes were run once on survivor 30 to show that a wrong claim fails, and neither is kept. A
+Two changes were run once on survivor 30 of the earlier RTL to show that a wrong claim fails, and neither is kept. A
 false idle lemma (that the gate is never open in IDLE) gave a counterexample in the idle stage in
 frame 1. Adding `u_rl.corr_addr` to `FLAGS`, which the mutant clears in IDLE after reset while the
 gold copy keeps it, left the step case undecided.
