@@ -55,7 +55,35 @@ proc eco_reroute {before name handle} {
   }
   global_route -end_incremental -congestion_report_file $report_dir/congestion_$name.rpt
   puts $handle "cells new, moved or resized: $changed; nets rerouted: [dict size $touched]"
-  detailed_route -output_drc $report_dir/${name}_drc.rpt -verbose 1
+
+  # The router can stop with DRT-1231 on a pin that has lost its access point, on a net that was not
+  # rerouted (run 28, est0_we's scan input). That net's wires are destroyed too and the router runs
+  # again, at most four times.
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report_dir/${name}_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $output]
+    if {$pins eq "" || $attempt == 5} {
+      error "eco_reroute: detailed_route failed: $message"
+    }
+    foreach {- pin} $pins {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco_reroute: no instance for the pin $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts $handle "DRT-1231 on $pin: the wires of [$net getName] destroyed and the router run again"
+    }
+  }
 }
 
 # Fillers of every flavour, as in routing, then the database; the router's violations go to the record
