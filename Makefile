@@ -201,7 +201,7 @@ checksums: handoff-1.0 handoff
 signoff-checks: handoff-1.0 shift_sim
 	@failed=0; \
 	for check in check-floorplan-final checks; do \
-	  $(MAKE) --no-print-directory -k $$check || failed=$$((failed + 1)); \
+	  $(MAKE) --no-print-directory -k -j 3 $$check || failed=$$((failed + 1)); \
 	done; \
 	echo "signoff-checks: $$failed failed"; [ $$failed -eq 0 ]
 
@@ -212,7 +212,7 @@ check-floorplan-final:
 signoff-checks-leakage: leakage
 	@failed=0; \
 	for check in checks-leakage; do \
-	  $(MAKE) --no-print-directory -k $$check || failed=$$((failed + 1)); \
+	  $(MAKE) --no-print-directory -k -j 3 $$check || failed=$$((failed + 1)); \
 	done; \
 	echo "signoff-checks-leakage: $$failed failed"; [ $$failed -eq 0 ]
 
