@@ -82,6 +82,8 @@ set hold_margin_ps 5
 repair_timing -hold -hold_margin $hold_margin_ps
 
 eco_legalise $before
-eco_reroute $before eco $handle
+# Run 28's reroute stopped with DRT-1231 on pins of nets that this round did not touch, so every
+# wire is routed again from the guides.
+eco_reroute $before eco $handle all
 eco_fill_and_save eco 5_eco $handle
 close $handle

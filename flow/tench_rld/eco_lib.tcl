@@ -32,12 +32,14 @@ proc eco_legalise {before} {
 }
 
 # The wires of every net on a new, moved or resized cell are destroyed and routed again. The
-# congestion and DRC reports are named after the round ($name).
-proc eco_reroute {before name handle} {
+# congestion and DRC reports are named after the round ($name). With scope "all", every net's wires
+# go and the router starts again from the guides.
+proc eco_reroute {before name handle {scope touched}} {
   global report_dir
+  set block [ord::get_db_block]
   set touched {}
   set changed 0
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     if {![eco_is_unchanged $before $inst]} {
       incr changed
       foreach term [$inst getITerms] {
@@ -55,35 +57,36 @@ proc eco_reroute {before name handle} {
   }
   global_route -end_incremental -congestion_report_file $report_dir/congestion_$name.rpt
   puts $handle "cells new, moved or resized: $changed; nets rerouted: [dict size $touched]"
+  if {$scope eq "all"} {
+    eco_destroy_wires $block $handle
+  }
 
-  # The router can stop with DRT-1231 on a pin that has lost its access point, on a net that was not
-  # rerouted (run 28, est0_we's scan input). That net's wires are destroyed too and the router runs
-  # again, at most four times.
-  set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 5} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report_dir/${name}_drc.rpt -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $output]
-    if {$pins eq "" || $attempt == 5} {
-      error "eco_reroute: detailed_route failed: $message"
-    }
-    foreach {- pin} $pins {
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      if {$inst eq "NULL"} {
-        error "eco_reroute: no instance for the pin $pin"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts $handle "DRT-1231 on $pin: the wires of [$net getName] destroyed and the router run again"
+  # The router can stop with DRT-1231 on a pin that has lost its access point, on a net that the
+  # round did not touch. Routing again after that, with only that net's wires gone, stalled at 1,074
+  # violations in run 28, so every wire goes and the router runs once more from the guides.
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report_dir/${name}_drc.rpt -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
+  if {$scope eq "all" || ![regexp -line {Pin (\S+) does not have access point} $output -> pin]} {
+    error "eco_reroute: detailed_route failed: $message"
+  }
+  puts $handle "DRT-1231 on $pin"
+  eco_destroy_wires $block $handle
+  detailed_route -output_drc $report_dir/${name}_drc.rpt -verbose 1
+}
+
+proc eco_destroy_wires {block handle} {
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
     }
   }
+  puts $handle "wires of all $count routed nets destroyed, routed again from the guides"
 }
 
 # Fillers of every flavour, as in routing, then the database; the router's violations go to the record
