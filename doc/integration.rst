@@ -5,23 +5,25 @@ The chip places eight copies of tench_rld in a row, west to east, abutted. Each 
 144.774 x 180.900 um block with clk on its north edge, the two chains on its west and east edges,
 and AXI4-Lite, reset, clock phase and scan on its south edge. The histogram chain and the result
 chain pass from each copy's east edge straight into the next copy's west edge, so the row needs no
-wiring between instances. These notes are for release 1.1, whose block is release 1.0's with
-53,419 LVT cells swapped to their RVT twins by the leakage ECO (release notes, Release 1.1). Every
-figure below is from run 25 of the run records, the ECO database and its views, unless a release
-1.0 run is named. Outline, pins, abutment, clocks' structure, power pins, resets
-and test are release 1.0's unchanged.
+wiring between instances. These notes are for release 1.2, the block with the reset repairs and
+release 1.1's leakage ECO on it (release notes, Release 1.2). Its behaviour at a reset is in Reset
+below and in the interface specification. Outline, pins, abutment, clocks' structure, power pins
+and test are release 1.1's unchanged. The timing, power and drop figures below are release 1.1's,
+from run 25 of the run records (the ECO database and its views) unless a release 1.0 run is named,
+because release 1.2's build (run 28) has not yet reached its views and sign-off. Release 1.2's
+views must be used once built, since its netlist and layout differ from release 1.1's.
 
 Hand-off views
 --------------
 
-``make handoff`` builds release 1.1's final database and views: the block to GDS, the leakage ECO
+``make handoff`` builds the release's final database and views: the block to GDS, the leakage ECO
 on it (flow/tench_rld/eco_leakage.tcl), and the ECO's final database. The GDS is written beside
 that database (build/tench_rld_leakage/6_final.gds) and the views into
 build/tench_rld_leakage/views. None of them is kept in the repository. The make targets
 leakage_views_SS, leakage_views_TT and leakage_views_FF run flow/tench_rld/views.tcl once per
 corner on the ECO database, and leakage_views_shift runs it for the shift constraints. The SS
 session also writes the abstract, the functional SDC and the netlist. ``make handoff-1.0`` builds
-release 1.0's views into build/tench_rld/views the same way (targets views_SS and so on).
+the block's own views, before the ECO, into build/tench_rld/views the same way (targets views_SS and so on).
 
 ===========================  =================  ========================  ==========================
 View                         Corner and mode    Made by                   Checked by
@@ -286,10 +288,10 @@ FF in run 25; +4.3 ps in release 1.0).
 Open items
 ----------
 
-Release 1.1 is signed off at commit cf0b162 by its release run, run 27 (release notes, Release
-1.1, Status). The figures in these notes are run 25's, which the release run repeated. Release 1.0 is signed off at commit
-1851640; its views are built by ``make handoff-1.0``, and its figures are those of its release run,
-run 20.
+Release 1.2 is not signed off (release notes, Release 1.2, Status). Releases 1.1 and 1.0 were
+signed off at commits cf0b162 and 1851640 with the idle ratio against the workload's faster window;
+at the rated load it has not been measured on them, and release 1.0's estimate of 15.3% is over the
+limit (release notes, Status of each release). Their views are built from those commits.
 
 The SRAM masters' two pairs of derate lines in tench_rld_func.sdc can come in either order from one
 build to the next, because write_sdc does not keep their order. The constraints are the same, so a

@@ -1,6 +1,62 @@
 Tench-RLD release notes
 =======================
 
+Release 1.2
+-----------
+
+Release 1.2 is the block with the reset repairs, rebuilt from its RTL with release 1.1's flow, its
+two ECO rounds and its leakage ECO. Nothing else in the function changes. The repairs, each with
+its section in the interface specification:
+
+- The AXI slave accepts nothing from the first aclk edge at or after the edge at which rst_n is
+  first sampled low, until the aclk reset ends, and it answers at that edge every request that is
+  still open (Requests during a reset). Before, it accepted requests for up to six clk cycles into
+  the reset and left some of them unanswered, which hangs the chip's AXI controller.
+- res_in_ready falls at the edge at which rst_n is first sampled low, so the result hop takes no
+  word at the edge that clears it (Reset).
+- After every reset the instance sends one reset word, 32'hC000_0000, east ahead of every other
+  word. The collector drops every partial packet on it, so a packet that a reset cuts is never
+  taken as whole (Result chain). The word format gains type 3 for it.
+- The RTL's aclk divider is a blocking assignment, so the RTL's aclk flops take the clk flops'
+  values from before a shared edge, as the silicon does. A request held through a reset is now
+  accepted at E+7 or E+8 (Reset), where RTL runs gave E+6.
+
+The outline, pins and floorplan are release 1.1's. Because the RTL changed, every database, the
+GDS and every view differ from release 1.1's, so the chip must take all of release 1.2's views.
+
+Status
+~~~~~~
+
+Release 1.2 is **not signed off**. Its build, run 28 of the run records, has routed the block with no
+router violation and +33.5 ps of setup slack at SS before the ECO rounds, and had not reached its
+views and sign-off when these notes were written. Sign-off's gatesim cannot run the repaired
+netlists (Known limitations), so both configurations can end SIGNOFF OPEN at best, with the
+project's gate_sim.sh standing in for it.
+
+Figures
+~~~~~~~
+
+Release 1.2 has no sign-off figures yet. On the RTL, the bench's figures are unchanged: 4,311 cycles
+a point at full load, 5,104 cycles of latency at the rated rate and a pass of 25 cycles. The
+workload's faster window moved by 256 ns (8,335 to 38,505 ns), because the AXI writes that set up
+the test now take their silicon timing, and the rated window is 43,531 to 63,531 ns.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Release 1.1's limitations stand, and release 1.2 adds these. Sign-off's gatesim runs every flop,
+the aclk divider too, as a nonblocking assignment without delay, so on the repaired netlists aclk
+rises after the clk flops have changed and every bench run fails at its reset checks. It stays open
+as a tool row in tb/pending, and scripts/gate_sim.sh runs the bench on both netlists in its place,
+with the divider modelled as in the RTL. When rst_n is first sampled low between aclk edges, the
+slave can still accept one request at the next clk edge (and answers it), because the 0.9 ns AXI
+output budget leaves no time for a flop clocked at that edge to reach the ready outputs. A reset
+word can also drop a packet of an instance east of the reset one when it overtakes that packet's
+last echoes, and that point is lost. A response that the master has not taken when the aclk reset
+acts is withdrawn. Survivor 22 of the default mutant draw (the reset word's priority over local
+words in take_local) changes nothing by reasoning, since the credit count and the FIFO are empty
+whenever a reset word is pending, but it has no proof.
+
 Release 1.1
 -----------
 
@@ -13,7 +69,10 @@ masters. The RTL, the testbench, the constraints and the block's own flow are re
 Status
 ~~~~~~
 
-Release 1.1 is **signed off** at commit cf0b162. Its release run, run 27 of the run records, was
+Release 1.1 was signed off at commit cf0b162 with the idle ratio taken against the workload's
+faster window. check_power_ratio at the rated load, one point every 5,000 cycles, has not been run
+on it, so it is not called signed off until that check has run. From its measured full-load and
+idle power the ratio at the rated load estimates to 11.1% (limit 15%). Its release run, run 27 of the run records, was
 one ``make signoff SIGNOFF_ARGS=--release`` of that commit in a fresh clone, into an empty build
 folder, and took 4 h 2 min. It rebuilt release 1.0's block and the ECO from the committed files,
 wrote the views of both, and printed SIGNOFF PASS for both configurations under the release bars:
@@ -167,7 +226,10 @@ GDS, SPEF and SDC differ only in the dates in their headers.
 Status
 ~~~~~~
 
-Release 1.0 is signed off at commit 1851640. Its release run, run 20 of the run records, was one
+Release 1.0 was signed off at commit 1851640 with the idle ratio taken against the workload's
+faster window. At the rated load the ratio has not been measured. It estimates to 15.3% from the
+figures below (idle + (full - idle) x 4,311 / 5,000 = 12.84 mW of rated load), over the 15% limit,
+so release 1.0 is listed as missing that target and is not called signed off. Its release run, run 20 of the run records, was one
 clean ``make signoff SIGNOFF_ARGS=--release`` of that commit in a fresh clone, into an empty build
 folder. It rebuilt the block to GDS, wrote every view above, printed SIGNOFF PASS under the release
 bars (30 passed; not applicable: frozen, antenna, rebuilt, levels), and passed every project

@@ -10,36 +10,40 @@ AXI4-Lite slave loads the kernel table. The chip abuts eight copies west to east
 
 ## Status
 
-Release 1.1 is **signed off** at commit cf0b162. It is release 1.0's block with lower leakage: a
-scripted ECO (flow/tench_rld/eco_leakage.tcl) swaps 53,419 LVT logic cells of release 1.0's routed
-database for their RVT twins, where setup at SS keeps a 25 ps guard, and changes nothing else.
-Standard-cell leakage at SS falls from 0.7181 to 0.2626 mW, 63.4% less (target: at least 40%).
-Its release run (run 27 of the run records) was one `make signoff SIGNOFF_ARGS=--release` in a
-fresh clone of that commit, into an empty build folder, in 4 h 2 min. It rebuilt the block and the
-ECO, and both configurations printed SIGNOFF PASS under the release bars (block 30 passed; ECO 31
-passed, with frozen 26 of 26 and record 21 of 21), with every project check passing on both
-databases. A byte comparison with run 25's build found 48 of 49 files equal; the block's functional
-view SDC has the same lines with two pairs of SRAM derate lines in the other order, which stays
-listed as a miss of that check (Tench-RLD runs, "Run 27: the release run of release 1.1"). The
-release notes (Tench-RLD release notes, Release 1.1) give the figures before and after and how to
-rebuild the views. Commits after cf0b162 change records, documents and tests/proofs only, none of
-which the build or the checks read.
+Release 1.2 is the block with the reset repairs of the interface specification (sections Reset,
+Result chain and Requests during a reset), with release 1.1's outline, pins, flow, ECO rounds and
+leakage ECO. The AXI slave accepts nothing once a reset has been sampled on an aclk edge and answers
+every request that was open, the result hop takes no word at the reset edge and sends a reset word
+after every reset, on which the collector drops every partial packet, and the RTL's aclk changes in
+the same simulation step as clk (Tench-RLD release notes, Release 1.2). The RTL, testbench, row
+bench and interface are release 1.2's from commit cd8ebc9 on.
 
-Release 1.0 is **signed off** at commit 1851640. Its release run (run 20 of the run records) was
-one `make signoff SIGNOFF_ARGS=--release` in a fresh clone of that commit, into an empty build
-folder. It rebuilt the block to GDS with both ECO rounds, wrote every view, and printed SIGNOFF
-PASS under the release bars (30 passed; not applicable: frozen, antenna, rebuilt, levels), with
-every project check passing. The commits after it leave the block's RTL, testbench, vectors,
-constraints, flow scripts and checks as they were, so `make` still builds release 1.0's databases
-(run 25 rebuilt them in an empty folder; the block configuration printed SIGNOFF PASS on them and
-its 19 recorded figures equal run 20's, while run 20's files, lost with the previous machine, could
-not be compared byte for byte).
+Run 28 rebuilds release 1.2 from an empty build folder with the committed flow. Synthesis, placement
+(+63.2 ps at SS), the clock tree, global routing (no overflow) and detailed routing (0 violations,
+setup +33.5 ps and hold -1.5 ps at SS before the ECO rounds) are done. The closing ECO round's
+reroute stopped twice with DRT-1231 on pins of nets it had not touched, and a reroute of those nets
+alone stalled at 1,074 violations, so the round now routes every wire again from the guides (Tench-RLD
+runs, "Run 28"). Its second ECO round, final database, views and sign-off had not run when this
+status was written, so release 1.2 has no sign-off figures yet.
 
-The RTL is frozen and the outline fixed (plan, "Floorplan"). The block is routed to GDS with no
-router violation. Its final database is run 14's routed block after two scripted ECO rounds
-(flow/tench_rld/eco_close.tcl, flow/tench_rld/eco_second.tcl): hold at FF, the clock leaves that
-sat far from their sinks, and a port buffer and a repeater on scan_mode. Sign-off reads the block
-flat; flat timing across a hierarchy does not apply, since the block is one level.
+Release 1.2 is **not signed off**. Sign-off's gatesim writes every flop, the aclk divider too, as
+a nonblocking assignment without delay, so on the repaired netlists aclk rises after the clk flops
+have changed, the aclk flops take their new values, and every bench run fails at its reset checks
+(arready at E+6, where the RTL and the silicon give E+8). This stays open as two rows of tb/pending
+whose reasons start with 'tool:', and scripts/gate_sim.sh (`make gate-sim`, `make
+leakage-gate-sim`) stands in. It runs the eleven bench runs from four starts on each netlist with the
+divider modelled as a blocking assignment, as in the RTL: 44 of 44 pass on run 28's synthesized
+netlist.
+
+Releases 1.1 (commit cf0b162) and 1.0 (commit 1851640) were signed off by their release runs (runs
+27 and 20) with the idle ratio taken against the workload's faster window, which holds about 16%
+more work than the rated load of one point every 5,000 cycles. check_power_ratio at the rated load
+has not been run on them. Their databases are built only from their own commits, and the rebuild of
+release 1.1 started for it (run 29) was stopped after its detailed route, when it and run 28 ran out
+of memory side by side. From their measured full-load and idle power, the ratio at the rated load
+estimates to about 15.3% for release 1.0, over the 15% limit, and 11.1% for release 1.1. Release
+1.0 is therefore listed as missing the idle target, and neither release is called signed off until
+the check has run on it. The tables below give their figures as their release runs measured them.
 
 ### Release 1.1 targets (run 27, its release run)
 
@@ -57,7 +61,7 @@ given here where they moved.
 | Clock insertion, skew (clk, aclk) at SS | 350 / 420 ps, 80 ps | 297.9, 325.9 ps; 53.8, 12.7 ps | check_clock_tree, run 27 |
 | Clock pin slew at TT | 60 ps | 54.6 ps | sign-off clocks, run 27 |
 | Data slew at every corner | 320 ps | 308.9 ps at SS | sign-off electrical, run 27 |
-| Idle over full-load cell power | at most 15% | 9.7% (1.308 of 13.480 mW) | check_power_ratio, run 27 |
+| Idle over full-load cell power | at most 15% | 9.7% (1.308 of 13.480 mW) against the faster window; at the rated load not measured, about 11.1% by estimate | check_power_ratio, run 27 |
 | Static IR drop per rail | 3% | 0.52% (VDD), 0.34% (VSS) | sign-off ir, run 27 |
 | SLVT share | at most 32% | 0.14% | check_vt_mix, run 27 |
 | Liberty models SS, TT, FF, rebuilt from the ECO database | within 10 ps | within 1.0 ps on 620 arcs a corner | check_liberty, run 27 |
@@ -92,29 +96,36 @@ items are listed under the table.
 | Clock pin slew at TT | 60 ps | 54.9 ps | sign-off clocks, run 20 |
 | Data slew at every corner | 320 ps | 269 ps at SS | sign-off electrical, run 20 |
 | SLVT share | at most 32% | 0.14% | check_vt_mix, run 20 |
-| Idle over full-load cell power | at most 15% | 13.5% (1.968 of 14.580 mW) | check_power_ratio, run 20 |
+| Idle over full-load cell power | at most 15% | 13.5% (1.968 of 14.580 mW) against the faster window; at the rated load not measured, about 15.3% by estimate, over the limit | check_power_ratio, run 20 |
 | Static IR drop per rail | 3% | 0.54% (VDD), 0.34% (VSS), fed over the 13 M7 pin shapes of each | sign-off ir, run 20 |
 | Liberty models SS, TT, FF | within 10 ps | 620 arcs a corner, each within 1 ps: setup and hold, latest output (late views) and earliest output (early views), worst +0.8 ps (earliest output, SS) | check_liberty, run 20 |
 | Four-state outputs after reset | none unknown | none in 400 cycles | four_state_sim, run 20 |
 | Planned size | about 50,000 cells | 65,590 placed cells besides taps; plan corrected to 66,000 | run 9 |
 
-The testbench passes all eleven runs on the RTL, and the row bench (scripts/row_sim.sh) passes with
-three chained instances. Coverage is 99.7% of lines and 99.4% of branches (run 20). Mutants: 28 of
-30 and 20 of 20 control mutants are caught in the default draw, and 29 of 30 and 20 of 20 in the
-second draw (--seed 1, run 18, with the vectors added after it); run 20 gave the default draw's
-figures again. Survivor 28 changes nothing observable: a pdr proof of the picker against it holds
-(tests/proofs/run.sh). Survivor 30 of the default draw and survivor 15 of the second only keep the
-RL clock running in idle. No port shows that, and sign-off's bench may not look inside the block, so
-the design's own bench cannot catch them; the row bench, which counts the gated clock's edges in
-idle, does. A proof by k-induction (tests/proofs/run.sh, 1,071 s for the three survivors and two
-controls) shows that neither changes any output of the block, so every survivor of both draws is
-either caught or proved equivalent (Tench-RLD runs, "Survivor proofs"). The bench's vectors now hit
-exact ties, with even and odd quotients, at every rounding point of the model in both lanes. Ties
-inside the reciprocal and the log interpolation are not targeted.
+The testbench passes all eleven runs on the RTL, and the row bench (scripts/row_sim.sh) passes its
+three runs of three chained instances, among them the splice run of a reset that cuts two packets.
+Every check added for the reset repairs fails on the RTL before them. On the repaired RTL (run 28's
+bench checks) coverage is 99.7% of lines and 99.5% of branches, and mutants are 27 of 30 and 20 of
+20 control mutants caught in the default draw, 29 of 30 and 20 of 20 with --seed 1.
+tench_clock_reset is kept out of the mutant runs, because Yosys writes the divider's blocking
+assignment back as a plain flop. Survivors 27 (picker rise1) and 29 (RL state[2]) of the default
+draw and 15 (RL gate enable) of the second change no output of the block: tests/proofs/run.sh
+proves them again on the repaired RTL by pdr and k-induction, and its two controls fail (838 s).
+Survivor 22 holds the reset word's priority over local words in take_local. It changes nothing by
+reasoning, because the credit count and the FIFO are empty whenever a reset word is pending, but it
+has no proof (a miter of the result hop gave an unexplained difference in frame 1 that its replay
+does not show, and was not kept). The bench's vectors hit exact ties at every rounding point of the
+model in both lanes. Ties inside the reciprocal and the log interpolation are not targeted.
 
 Known weaknesses of the checks: sign-off's DRC samples 57 of the die's 285 windows a draw (two
 draws so far, both clean in the judged rules), and ASAP7 has no LVS deck, so LVS traces metal to
-the cells' pins without extracting devices. The SRAMs are empty cells in the GDS with typical
+the cells' pins without extracting devices. Sign-off's gatesim cannot run the repaired netlists
+(tb/pending), and the project's gate_sim.sh that stands in uses the kit's typical Liberty functions
+through Yosys with no delays. When rst_n is first sampled low between aclk edges, the slave can
+still accept one request at the next clk edge (and answers it), because the 0.9 ns AXI output budget
+leaves no time for a flop clocked at that edge to reach the ready outputs. A reset word can drop a
+packet of an instance east of the reset one, whose point is then lost. The withdrawal of a response
+that the master has not taken when the aclk reset acts is not tested. The SRAMs are empty cells in the GDS with typical
 timing views only. Idle power of the whole block, SRAMs included, is not measured. The functional
 view SDC is not stable byte for byte, because OpenSTA's write_sdc puts the SRAM masters' derate
 lines in an order that changes between runs (run 27).
@@ -127,7 +138,7 @@ lines in an order that changes between runs (run 27).
 | models/ | simulation models of the two SRAM macros |
 | model/ | bit-exact Python reference model, its tests, the table and vector generators |
 | tests/cases/ | vectors written by model/gen_cases.py |
-| tb/ | top-level testbench, kit-cell models for the project's own simulations, and the pending list (tb/pending, empty) |
+| tb/ | top-level testbench, kit-cell models for the project's own simulations, and the pending list (tb/pending: the two tool rows of gatesim) |
 | constraints/ | SDC of the func and shift modes |
 | flow/ | Tcl flow library (flow/lib) and the block's stage scripts (flow/tench_rld) |
 | scripts/ | the project's own checks and the layout renderer |
@@ -139,8 +150,9 @@ lines in an order that changes between runs (run 27).
 
 The project needs the machine's `signoff` command, which is its sign-off, and OpenROAD 26Q2,
 OpenSTA, Yosys 0.69 with read_slang, Verilator 5.046, Icarus 13, KLayout and the ASAP7 platform of
-OpenROAD-flow-scripts in `$FLOW_HOME`. Only SIGNOFF PASS from `signoff run signoff/tench_rld.toml` (release 1.0) and
-`signoff run signoff/tench_rld_leakage.toml` (release 1.1) counts as signed off. Python 3.11 with pytest runs the model's tests.
+OpenROAD-flow-scripts in `$FLOW_HOME`. Only SIGNOFF PASS from `signoff run signoff/tench_rld.toml` (the block) and
+`signoff run signoff/tench_rld_leakage.toml` (its leakage ECO, the release's database) counts as
+signed off. Python 3.11 with pytest runs the model's tests.
 
 ## Build and test
 
@@ -159,10 +171,13 @@ signoff` runs the whole sign-off and the project's own checks on the result, sid
 of it in the three detailed routes (route 70 min, each ECO round about 65); run 25 took 2 h 25 min
 for the block and the leakage ECO together.
 
-Release 1.1 adds the leakage ECO (flow/tench_rld/eco_leakage.tcl) on the block's final database,
-into `build/tench_rld_leakage`: `make leakage` builds its database, GDS, views and shift
-simulation, and `make handoff` builds release 1.1's views (`make handoff-1.0` builds release 1.0's).
+The leakage ECO (flow/tench_rld/eco_leakage.tcl) runs on the block's final database, into
+`build/tench_rld_leakage`: `make leakage` builds its database, GDS, views and shift simulation,
+and `make handoff` builds the release's views from it (`make handoff-1.0` builds the block's own).
 `make signoff` signs off both configurations, signoff/tench_rld.toml and
-signoff/tench_rld_leakage.toml, and runs the project's checks on both databases. `make checksums`
-writes SHA-256 sums of both builds' databases, layouts and views (dates left out), and
-`CHECKSUMS_REF=runs/excerpts/run25_checksums.txt` compares them with run 25's.
+signoff/tench_rld_leakage.toml, and runs the project's checks on both databases, three at a time;
+among them `make gate-sim` runs the bench on the block's synthesized and final netlists and `make
+leakage-gate-sim` on the ECO's. `make checksums` writes SHA-256 sums of both builds' databases,
+layouts and views (dates left out), and `CHECKSUMS_REF=FILE` compares them with sums written
+before. The committed files build release 1.2. Releases 1.1 and 1.0 are built from their own
+commits, cf0b162 and 1851640, where runs/excerpts/run25_checksums.txt holds release 1.1's sums.
