@@ -27,19 +27,35 @@ GDS and every view differ from release 1.1's, so the chip must take all of relea
 Status
 ~~~~~~
 
-Release 1.2 is **not signed off**. Its build, run 28 of the run records, has routed the block with no
-router violation and +33.5 ps of setup slack at SS before the ECO rounds, and had not reached its
-views and sign-off when these notes were written. Sign-off's gatesim cannot run the repaired
-netlists (Known limitations), so both configurations can end SIGNOFF OPEN at best, with the
-project's gate_sim.sh standing in for it.
+Release 1.2 is **not signed off**. Its build, run 28 of the run records, reached the block's final
+database, GDS and views with no router violation. Sign-off's routing, slack, electrical,
+parasitics, corners and clocks groups on that database passed but for one clock pin at 60.093 ps
+of slew at TT (limit 60 ps). The rest of the sign-off, the leakage ECO on the new block and the
+project's checks on its netlists have not run. Sign-off's gatesim cannot run the repaired netlists
+(Known limitations), so both configurations can end SIGNOFF OPEN at best, with the project's
+gate_sim.sh standing in for it.
 
 Figures
 ~~~~~~~
 
-Release 1.2 has no sign-off figures yet. On the RTL, the bench's figures are unchanged: 4,311 cycles
-a point at full load, 5,104 cycles of latency at the rated rate and a pass of 25 cycles. The
-workload's faster window moved by 256 ns (8,335 to 38,505 ns), because the AXI writes that set up
-the test now take their silicon timing, and the rated window is 43,531 to 63,531 ns.
+Run 28's block database before the leakage ECO, from sign-off's groups above and the views'
+own timing sessions (runs/excerpts/run28_partial_signoff.txt):
+
+=========================================  ==================  ===========================
+Figure                                     Limit               Run 28
+=========================================  ==================  ===========================
+Setup slack, every mode and corner         met                 +36.3 ps
+Hold slack, every mode and corner          met                 +0.5 ps
+Clock pin slew at TT                       60 ps               60.093 ps, one pin over
+Clock insertion clk, aclk at SS            350 / 420 ps        240.6, 287.4 ps
+Clock skew clk, aclk at SS                 80 ps               47.8, 12.9 ps
+Router violations                          0                   0
+=========================================  ==================  ===========================
+
+On the RTL the bench's figures are unchanged: 4,311 cycles a point at full load, 5,104 cycles of
+latency at the rated rate and a pass of 25 cycles. The workload's faster window moved by 256 ns
+(8,335 to 38,505 ns), because the AXI writes that set up the test now take their silicon timing,
+and the rated window is 43,531 to 63,531 ns.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~

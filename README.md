@@ -6,7 +6,7 @@ a 64-bit chain, corrects it for pile-up (Coates), runs eight Richardson-Lucy ite
 pulse kernel, and sends the four strongest echoes east on a 32-bit result chain. A 500 MHz
 AXI4-Lite slave loads the kernel table. The chip abuts eight copies west to east.
 
-![Routed layout, run 16](runs/route.png)
+![Routed layout, run 28 (release 1.2's block)](runs/route.png)
 
 ## Status
 
@@ -18,13 +18,18 @@ after every reset, on which the collector drops every partial packet, and the RT
 the same simulation step as clk (Tench-RLD release notes, Release 1.2). The RTL, testbench, row
 bench and interface are release 1.2's from commit cd8ebc9 on.
 
-Run 28 rebuilds release 1.2 from an empty build folder with the committed flow. Synthesis, placement
-(+63.2 ps at SS), the clock tree, global routing (no overflow) and detailed routing (0 violations,
-setup +33.5 ps and hold -1.5 ps at SS before the ECO rounds) are done. The closing ECO round's
-reroute stopped twice with DRT-1231 on pins of nets it had not touched, and a reroute of those nets
-alone stalled at 1,074 violations, so the round now routes every wire again from the guides (Tench-RLD
-runs, "Run 28"). Its second ECO round, final database, views and sign-off had not run when this
-status was written, so release 1.2 has no sign-off figures yet.
+Run 28 built release 1.2's block from an empty build folder with the committed flow, to its final
+database, GDS and views. Placement gave +63.2 ps at SS, global routing no overflow, and detailed
+routing 0 violations with +33.5 ps of setup at SS. Both ECO rounds stopped with DRT-1231 on pins of
+nets they had not touched, and routing again in the same session did not converge, so each round
+now destroys every wire after its edits and routes the block again from the guides; both then left
+0 router violations (Tench-RLD runs, "Run 28"). Sign-off's routing, slack, electrical, parasitics,
+corners and clocks groups on the final block database (runs/excerpts/run28_partial_signoff.txt):
+setup slack +36.3 ps and hold slack +0.5 ps over every mode and corner, every electrical limit met,
+routing clean, and one clock pin over the 60 ps slew limit at TT (60.093 ps at
+u_est0.u_pins.read_done, in func and shift), which fails clocks. The other groups, the faults, the
+leakage ECO and its sign-off, and the project's checks on the final netlists have not run on run
+28's databases, so the release has no whole sign-off and no idle-ratio figure yet.
 
 Release 1.2 is **not signed off**. Sign-off's gatesim writes every flop, the aclk divider too, as
 a nonblocking assignment without delay, so on the repaired netlists aclk rises after the clk flops
