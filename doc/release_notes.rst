@@ -38,8 +38,10 @@ gate_sim.sh standing in for it.
 Figures
 ~~~~~~~
 
-Run 28's block database before the leakage ECO, from sign-off's groups above and the views'
-own timing sessions (runs/excerpts/run28_partial_signoff.txt):
+Run 28's block database before the leakage ECO, from sign-off's groups above, the views' own
+timing sessions and the project's gate_sim.sh and check_power_ratio
+(runs/excerpts/run28_partial_signoff.txt). The idle ratio of the release's own database, after the
+leakage ECO, is not yet measured:
 
 =========================================  ==================  ===========================
 Figure                                     Limit               Run 28
@@ -50,6 +52,8 @@ Clock pin slew at TT                       60 ps               60.093 ps, one pi
 Clock insertion clk, aclk at SS            350 / 420 ps        240.6, 287.4 ps
 Clock skew clk, aclk at SS                 80 ps               47.8, 12.9 ps
 Router violations                          0                   0
+Idle over rated-load cell power            at most 15%         15.5% (1.988 of 12.820 mW), a miss
+Bench on the final netlist (gate_sim.sh)   every run passes    44 of 44
 =========================================  ==================  ===========================
 
 On the RTL the bench's figures are unchanged: 4,311 cycles a point at full load, 5,104 cycles of

@@ -27,9 +27,11 @@ now destroys every wire after its edits and routes the block again from the guid
 corners and clocks groups on the final block database (runs/excerpts/run28_partial_signoff.txt):
 setup slack +36.3 ps and hold slack +0.5 ps over every mode and corner, every electrical limit met,
 routing clean, and one clock pin over the 60 ps slew limit at TT (60.093 ps at
-u_est0.u_pins.read_done, in func and shift), which fails clocks. The other groups, the faults, the
-leakage ECO and its sign-off, and the project's checks on the final netlists have not run on run
-28's databases, so the release has no whole sign-off and no idle-ratio figure yet.
+u_est0.u_pins.read_done, in func and shift), which fails clocks. On the final block netlist gate_sim.sh passes 44 of 44 runs, and
+check_power_ratio gives 15.5% at the rated load (idle 1.988 of 12.820 mW), a miss of the 15% target
+on the block database before its leakage ECO. The other sign-off groups, the faults, the leakage
+ECO on the new block, which is release 1.2's database, and its sign-off and checks have not run, so
+the release has no whole sign-off and no idle-ratio figure of its own yet.
 
 Release 1.2 is **not signed off**. Sign-off's gatesim writes every flop, the aclk divider too, as
 a nonblocking assignment without delay, so on the repaired netlists aclk rises after the clk flops
