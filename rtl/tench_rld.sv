@@ -55,6 +55,7 @@ module tench_rld #(
   logic aclk;
   logic rst;
   logic arst;
+  logic ready_open;
 
   tench_clock_reset u_clock_reset (
     .clk(clk),
@@ -63,7 +64,8 @@ module tench_rld #(
     .scan_mode(scan_mode),
     .aclk(aclk),
     .rst(rst),
-    .arst(arst)
+    .arst(arst),
+    .ready_open(ready_open)
   );
 
   // Configuration from the register file
@@ -317,6 +319,7 @@ module tench_rld #(
     .clk(clk),
     .rst_n(rst_n),
     .rst(rst),
+    .ready_open(ready_open),
     .s_axi_awaddr(s_axi_awaddr),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),

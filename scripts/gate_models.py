@@ -11,6 +11,8 @@ The aclk divider's cell gets a twin whose flop is a blocking assignment, and the
 the twin. Written as the other flops are, the divider's output would change in the same update as
 every clk flop, and the aclk flops at a shared edge would take the clk flops' new values, where the
 hold check makes the silicon take the old ones. As in the RTL, aclk then rises in the same step as clk.
+Latches take D by a nonblocking assignment, for the same reason: a flop on the edge at which a latch
+opens takes the latch's old value.
 """
 import gzip
 import re
@@ -56,6 +58,16 @@ modules = {match.group(1): match.group(0)
 if not modules:
     fail(f"no module in {build}/cells_raw.v")
 flop_assignment = re.compile(r"(always @\(posedge \w+\)\s*\n\s*\S+) <= ")
+
+# Latches
+latch_assignment = re.compile(r"(always @\*\s*\n\s*if \(!?\w+\) \S+) = ")
+latches = [name for name in modules if re.match(r"D[HL]Lx", name)]
+if not latches:
+    fail("the kit's Liberty gave no latch model")
+for name in latches:
+    modules[name], count = latch_assignment.subn(lambda match: match.group(1) + " <= ", modules[name])
+    if count == 0:
+        fail(f"the latch model {name} has no assignment to make nonblocking")
 
 # The divider's cell, renamed in the netlist copy
 with open(netlist) as stream:

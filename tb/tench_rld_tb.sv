@@ -366,11 +366,14 @@ module tench_rld_tb;
   int          read_responses = 0;
 
   // Edges of the last reset. L is the edge that first samples rst_n low and E the one that first
-  // samples it high again. The slave stops at stop_edge, the first aclk edge at or after L, and
-  // takes its first request at open_edge, the first aclk edge at or after E + 7.
+  // samples it high again. The slave takes its last request at last_accept_edge, the last aclk edge
+  // at or before L, because the clk logic is in reset from L + 1. It stops at stop_edge, the first
+  // aclk edge at or after L, and takes its first request at open_edge, the first aclk edge at or
+  // after E + 7.
   int          reset_low_edge = -1;
   int          reset_high_edge = -1;
   bit          reset_low_aclk = 1'b0;
+  int          reset_last_accept_edge = -1;
   int          reset_stop_edge = -1;
   int          reset_open_edge = -1;
   bit          reset_low_judged = 1'b0;
@@ -706,6 +709,7 @@ module tench_rld_tb;
     if (!rst_n && rstn_last) begin
       reset_low_edge = edge_now;
       reset_low_aclk = aclk_phase;
+      reset_last_accept_edge = aclk_phase ? edge_now : edge_now - 1;
       reset_stop_edge = aclk_phase ? edge_now : edge_now + 1;
       reset_high_edge = -1;
       reset_open_edge = -1;
@@ -1093,8 +1097,8 @@ module tench_rld_tb;
     end
   endtask
 
-  // From the slave's stop edge until its open edge every ready is low, so nothing is accepted after L
-  // but at L + 1 when L lies between aclk edges. A request that waits at the open edge is taken there.
+  // After the last accept edge and until the open edge every ready is low, so nothing is accepted
+  // from L + 1 on, in either aclk phase. A request that waits at the open edge is taken there.
   task automatic check_axi_reset();
     string where;
     string phase;
@@ -1103,12 +1107,17 @@ module tench_rld_tb;
     end
     phase = reset_low_aclk ? "on" : "between";
     where = $sformatf("L+%0d (L = %0d, %s aclk edges)", edge_now - reset_low_edge, reset_low_edge, phase);
-    if (reset_low_judged && edge_now > reset_stop_edge && (reset_open_edge < 0 || edge_now < reset_open_edge)) begin
-      if (seen_s_axi_awready || seen_s_axi_wready) begin
-        fail({"awready or wready high at ", where, s_axi_awvalid ? string'(", write accepted") : string'("")});
+    if (reset_low_judged && edge_now > reset_last_accept_edge
+        && (reset_open_edge < 0 || edge_now < reset_open_edge)) begin
+      if ((s_axi_awvalid && seen_s_axi_awready) || (s_axi_wvalid && seen_s_axi_wready)) begin
+        fail({"write accepted at ", where});
+      end else if (seen_s_axi_awready || seen_s_axi_wready) begin
+        fail({"awready or wready high at ", where});
       end
-      if (seen_s_axi_arready) begin
-        fail({"arready high at ", where, s_axi_arvalid ? string'(", read accepted") : string'("")});
+      if (s_axi_arvalid && seen_s_axi_arready) begin
+        fail({"read accepted at ", where});
+      end else if (seen_s_axi_arready) begin
+        fail({"arready high at ", where});
       end
     end
     if (reset_high_judged && edge_now == reset_open_edge) begin
@@ -1700,10 +1709,12 @@ module tench_rld_tb;
   // Requests against a reset
 
   // One request, first valid at aclk edge present_edge and held until it is taken, against rst_n low
-  // for 16 cycles from edge low_edge. The master drives at the slots like the one above, keeps
-  // bready and rready high and returns once the reset is over and its request is answered.
+  // for 16 cycles from edge low_edge. The master drives at the slots like the one above, or with
+  // raise_early its valid rises just after the aclk edge before present_edge. It keeps bready and
+  // rready high and returns once the reset is over and its request is answered.
   task automatic request_across_reset(input bit write, input logic [11:0] address, input logic [31:0] data,
-                                      input int present_edge, input int low_edge, output int accept_edge);
+                                      input int present_edge, input int low_edge, output int accept_edge,
+                                      input bit raise_early = 1'b0);
     int responses;
     bit taken;
     responses = write ? write_responses : read_responses;
@@ -1722,28 +1733,28 @@ module tench_rld_tb;
       if (cycle == low_edge + RESET_CYCLES - 1) begin
         rst_n = 1'b1;
       end
+      if (aclk_phase && taken) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+        s_axi_awaddr = 12'(payload_word());
+        s_axi_araddr = 12'(payload_word());
+        s_axi_wdata = payload_word();
+        taken = 1'b0;
+      end
+      if (raise_early ? cycle + 2 == present_edge && !aclk_phase : cycle + 1 == present_edge && aclk_phase) begin
+        if (write) begin
+          s_axi_awaddr = address;
+          s_axi_wdata = data;
+          s_axi_wstrb = 4'hF;
+          s_axi_awvalid = 1'b1;
+          s_axi_wvalid = 1'b1;
+        end else begin
+          s_axi_araddr = address;
+          s_axi_arvalid = 1'b1;
+        end
+      end
       if (aclk_phase) begin
-        if (taken) begin
-          s_axi_awvalid = 1'b0;
-          s_axi_wvalid = 1'b0;
-          s_axi_arvalid = 1'b0;
-          s_axi_awaddr = 12'(payload_word());
-          s_axi_araddr = 12'(payload_word());
-          s_axi_wdata = payload_word();
-          taken = 1'b0;
-        end
-        if (cycle + 1 == present_edge) begin
-          if (write) begin
-            s_axi_awaddr = address;
-            s_axi_wdata = data;
-            s_axi_wstrb = 4'hF;
-            s_axi_awvalid = 1'b1;
-            s_axi_wvalid = 1'b1;
-          end else begin
-            s_axi_araddr = address;
-            s_axi_arvalid = 1'b1;
-          end
-        end
         taken = write ? s_axi_awvalid && s_axi_awready && s_axi_wready : s_axi_arvalid && s_axi_arready;
         if (taken) accept_edge = cycle + 1;
       end
@@ -1913,6 +1924,20 @@ module tench_rld_tb;
     string pattern;
     bit ok;
 
+    // Requests at the ready gate, four of each kind with L between aclk edges and one with L on an
+    // aclk edge. They come first, so that a ready left open at L+1 fails here rather than in the
+    // sweeps below.
+    pattern = "";
+    for (int trial = 0; trial < 4; trial++) begin
+      request_at_ready_gate(1'b1, 1'b0, trial, pattern);
+      request_at_ready_gate(1'b0, 1'b0, trial, pattern);
+    end
+    $display("reset_axi: writes from L-1 and reads from L+1, L between aclk edges, accepted at:%s", pattern);
+    pattern = "";
+    request_at_ready_gate(1'b1, 1'b1, 0, pattern);
+    request_at_ready_gate(1'b0, 1'b1, 0, pattern);
+    $display("reset_axi: a write from L-2 and a read from L, L on an aclk edge, accepted at:%s", pattern);
+
     // Length of one write as seen on the port, valid to response
     reg_write(REG_KERNEL + 12'(8 * 3 + 4), kernel_table[3][63:32]);
     span = b_edge - write_first_edge;
@@ -2015,6 +2040,16 @@ module tench_rld_tb;
     return edge_index >= low_edge ? $sformatf("L+%0d", edge_index - low_edge) : $sformatf("L-%0d", low_edge - edge_index);
   endfunction
 
+  // One accept and one response on the request's channel since the counts in the bases, none on the other
+  task automatic expect_answered(input bit write, input int write_base[2], input int read_base[2], input string what);
+    if (write_accepts - write_base[0] != int'(write) || write_responses - write_base[1] != int'(write)
+        || read_accepts - read_base[0] != int'(!write) || read_responses - read_base[1] != int'(!write)) begin
+      fail($sformatf("%s: %0d writes accepted and %0d answered, %0d reads accepted and %0d answered", what,
+                     write_accepts - write_base[0], write_responses - write_base[1], read_accepts - read_base[0],
+                     read_responses - read_base[1]));
+    end
+  endtask
+
   task automatic requests_against_reset(input int kind);
     logic [63:0] old_word;
     logic [63:0] new_word;
@@ -2076,22 +2111,16 @@ module tench_rld_tb;
       what = $sformatf("%s presented at %s and accepted at %s", name, from_low(present, present + lead),
                        from_low(accept, present + lead));
 
-      // One accept and one response on the request's channel, none on the other
-      if (write_accepts - write_base[0] != int'(write) || write_responses - write_base[1] != int'(write)
-          || read_accepts - read_base[0] != int'(!write) || read_responses - read_base[1] != int'(!write)) begin
-        fail($sformatf("%s: %0d writes accepted and %0d answered, %0d reads accepted and %0d answered", what,
-                       write_accepts - write_base[0], write_responses - write_base[1], read_accepts - read_base[0],
-                       read_responses - read_base[1]));
-      end
+      expect_answered(write, write_base, read_base, what);
 
-      // A cut request was accepted by the stop edge and not answered by then. It must be
-      // answered at the stop edge, so its response is taken one aclk cycle later.
+      // A cut request was accepted by the last accept edge and not answered by the stop edge. It
+      // must be answered at the stop edge, so its response is taken one aclk cycle later.
       answered = write ? write_responses != write_base[1] : read_responses != read_base[1];
       response = write ? b_edge : r_edge;
-      taken_before = accept >= 0 && accept <= reset_stop_edge;
+      taken_before = accept >= 0 && accept <= reset_last_accept_edge;
       early = answered && response <= reset_stop_edge;
       cut = taken_before && !early;
-      stray = accept > reset_stop_edge && accept < reset_open_edge;
+      stray = accept > reset_last_accept_edge && accept < reset_open_edge;
       if (cut && answered && response != reset_stop_edge + 2) begin
         fail($sformatf("%s: response taken at %s, not at %s", what, from_low(response, present + lead),
                        from_low(reset_stop_edge + 2, present + lead)));
@@ -2128,6 +2157,60 @@ module tench_rld_tb;
       pattern = {pattern, " ", what.substr(1, what.len() - 1), outcome};
     end
     $display("reset_axi: %s presented from L-9 to L+4, accepted at:%s", name, pattern);
+  endtask
+
+  // A THRESHOLD write or a STATUS read that meets the slave's ready at the aclk edge after L, which
+  // the ready gate must close. With L between aclk edges the write is first valid at L-1, so the
+  // slave raises its readies at L-1, and the read is first valid at L+1 with arready up since L-1.
+  // Neither may be taken at L+1; each waits through the reset and is taken at E+7. With L on an
+  // aclk edge both are taken at L and answered at L+2, before the aclk reset withdraws responses.
+  task automatic request_at_ready_gate(input bit write, input bit on_edge, input int trial, inout string pattern);
+    logic [11:0] address;
+    logic [31:0] data;
+    int write_base[2];
+    int read_base[2];
+    int low;
+    int present;
+    int accept;
+    int expected;
+    int response;
+    bit answered;
+    bit raise_early;
+    string name;
+    string what;
+
+    name = write ? "THRESHOLD write" : "STATUS read";
+    address = write ? REG_THRESHOLD : REG_STATUS;
+    data = write ? 32'h0000_2000 + 32'(trial) : 32'd0;
+    raise_early = trial % 2 == 1;
+    write_base = '{write_accepts, write_responses};
+    read_base = '{read_accepts, read_responses};
+    axi_slot();
+    low = on_edge ? cycle + 13 : cycle + 14;
+    present = write ? (on_edge ? low - 2 : low - 1) : (on_edge ? low : low + 1);
+    expected = on_edge ? low : low + RESET_CYCLES + 7;
+    request_across_reset(write, address, data, present, low, accept, raise_early);
+    what = $sformatf("%s %0d, first valid at %s with L %s", name, trial, from_low(present, low),
+                     on_edge ? string'("on an aclk edge") : string'("between aclk edges"));
+
+    // The handshake at L+1 first, then the accept edge, then one response for the one accept
+    if (!on_edge && accept == low + 1) begin
+      fail($sformatf("%s: %s accepted at L+1", what, write ? string'("write") : string'("read")));
+    end else if (accept != expected) begin
+      fail($sformatf("%s: accepted at %s (E+%0d), expected %s", what, from_low(accept, low),
+                     accept - low - RESET_CYCLES, from_low(expected, low)));
+    end
+    expect_answered(write, write_base, read_base, what);
+    answered = write ? write_responses != write_base[1] : read_responses != read_base[1];
+    response = write ? b_edge : r_edge;
+    if (on_edge && answered && response != low + 2) begin
+      fail($sformatf("%s: response taken at %s, expected L+2", what, from_low(response, low)));
+    end
+    if (write) begin
+      expect_reg(REG_THRESHOLD, on_edge ? 32'd0 : data, 32'hFFFF, {what, ", THRESHOLD after the reset"});
+    end
+    expect_reset_word(what);
+    pattern = {pattern, " ", from_low(accept, low)};
   endtask
 
   // Continuous reads of CONFIG, counting the responses. The AXI checker stays off until the next
