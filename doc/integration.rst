@@ -243,7 +243,8 @@ Reset
 -----
 
 rst_n is synchronous to clk, active low, and resets both clock domains. There is no reset of one
-domain alone. It must be retimed beside each instance and held low for at least 16 clk cycles.
+domain alone. It must be retimed beside each instance and held low for at least 16 clk cycles, and
+it may fall in any clk cycle.
 In the clk domain the core reset register samples rst_n, and the unit clock gates are held open
 during reset so that idle units are reset too. The aclk domain follows through two aclk reset
 registers behind the core one. aclk runs through reset, because the divider flop has no reset, so
@@ -251,21 +252,23 @@ aclk_phase must keep toggling while rst_n is low. Reset does not clear the SRAMs
 table must be loaded after power-up. The ports during and just after reset are listed in the
 interface specification, Reset.
 
-The chip should lower rst_n in a clk cycle in which aclk_phase is high, so that the reset is first
-sampled on an aclk edge. The AXI slave then accepts no request after that edge, and it answers at
-once every request that is still open (interface specification, Requests during a reset). Lowered
-in another cycle, the reset still lets one request be accepted at the next clk edge, which is
-answered too. The AXI controller should keep bready and rready high for an instance while it is
-reset, since a response that is still pending when the aclk reset acts, five or six clk cycles
-after the reset is first sampled, is withdrawn.
+The AXI slave accepts no request after the clk edge at which the reset is first sampled, and it
+answers at once every request that is still open (interface specification, Requests during a
+reset). A request held through the reset is accepted at the fourth aclk edge after the edge that
+first samples rst_n high, seven or eight clk cycles after it (interface specification, Reset). The
+AXI controller should keep bready and rready high for an instance while it is reset, since a
+response that is still pending when the aclk reset acts, five or six clk cycles after the reset is
+first sampled, is withdrawn.
 
 A reset loses every point, word and credit held in the instance, including other instances'
 traffic in its hops. After each reset the instance sends one reset word (32'hC000_0000) east
 ahead of every other word, and the collector must drop, on any reset word, every packet that it
 holds partly, and then every echo of a source until that source's next header (interface
-specification, Result chain). After resetting any instance the chip must stop the dispatcher, let
-both chains drain, wait until every instance reads STATUS.idle = 1, and then give each instance
-two credits again.
+specification, Result chain). The reset also returns CTRL, ID and THRESHOLD of the instance to 0,
+and with CTRL.enable clear it forwards the points addressed to it. After resetting any instance the
+chip must stop the dispatcher, let both chains drain, wait until every instance reads
+STATUS.idle = 1, write ID, THRESHOLD and CTRL of the reset instance again, and then give each
+instance two credits again.
 
 Test
 ----

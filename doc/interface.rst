@@ -60,40 +60,50 @@ flop has no reset.
 Reset
 -----
 
-rst_n is synchronous to clk, active low, and resets both clock domains; there is no reset of one
-domain alone. It must stay low for at least 16 consecutive rising edges of clk. That covers the
-core reset register, the unit clock gates (held open while reset is active, so that an idle unit
-is reset too), the two aclk reset registers behind the core one, and every pipeline and
-handshake flop, which all clear in one edge of an active reset. Reset does not clear the SRAMs,
-so the kernel table must be loaded after power-up.
+rst_n is synchronous to clk, active low, and resets both clock domains. There is no reset of one
+domain alone. It may fall in any clk cycle and must stay low for at least 16 consecutive rising
+edges of clk. That covers the core reset register, the unit clock gates (held open while reset is
+active, so that an idle unit is reset too), the two aclk reset registers behind the core one, and
+every pipeline and handshake flop, which all clear in one edge of an active reset. Reset does not
+clear the SRAMs, so the kernel table must be loaded after power-up.
 
 Below, L is the clk edge at which rst_n is first sampled low and E the edge at which it is first
-sampled high again. The clk logic is in reset from edge L+1 to edge E. The chip should lower rst_n
-in a clk cycle in which aclk_phase is high, so that L is an aclk edge. The AXI slave then accepts
-nothing after L. When L falls between aclk edges, the slave can still accept one request at L+1,
-and answers it, because its ready outputs come from aclk flops and the AXI output budget of 0.9 ns
-leaves no time for a flop clocked at L to reach them.
+sampled high again. The clk logic is in reset from edge L+1 to edge E, so it still acts on what it
+samples at L. The AXI slave accepts no request at any edge from L+1 until its own reset ends,
+whatever the phase of aclk. When L is an aclk edge, the slave samples rst_n there itself and stops,
+and a request can still be accepted at L. When L falls between aclk edges, rst_n falls in a clk
+cycle in which aclk is high, and a latch that passes rst_n in that cycle takes the ready outputs
+down before the aclk edge L+1, so the last request is accepted at L-1. Every request that is still
+open at the first aclk edge at or after L is answered at that edge (Requests during a reset).
 
-During reset, and until the behaviour below, the ports are:
+A value given below from edge X is the one that the port holds after that edge, so a transfer at
+edge X itself still sees the value from before it.
 
 ================  ==============================================================================
-Port              During reset and just after it
+Port              Around a reset
 ================  ==============================================================================
-hist_out_valid    low. Beats that arrive during reset are neither forwarded nor stored.
-hist_in_*         after reset the receiver waits for a cycle with hist_in_valid low. Beats
-                  before that cycle belong to a point whose start was not seen. They are dropped
-                  and set STATUS.fragment. A point whose header follows an idle cycle is handled
-                  normally, even when the idle cycle is the first cycle after reset.
-res_in_ready      low after L, so no word is taken from edge L+1 on. High again at most two clk
-                  cycles after E (the skid buffer is then empty).
-res_out_valid     low from edge L+1 until edge E+1, which loads the reset word (Result chain).
-                  Pending credits and results are lost.
-s_axi_*ready      low from the first aclk edge at or after L until the aclk reset ends. The
-                  first request is accepted at E+7 when E lies between aclk edges and at E+8
-                  when E is an aclk edge.
-s_axi_*valid      a request that is open at the first aclk edge of the reset is answered at that
-                  edge (Requests during a reset). The response valids fall when the aclk reset acts,
-                  at L+5 or L+6, as AXI requires of a slave in reset.
+hist_out_valid    low from edge L+1, so a beat sampled at L is still forwarded. Beats sampled
+                  from L+1 to E are neither forwarded nor stored.
+hist_in_*         after reset the receiver waits for a cycle with hist_in_valid low, sampled at
+                  E+1 or later. An idle cycle sampled at E does not count. Beats before the idle
+                  cycle belong to a point whose start was not seen. They are dropped and set
+                  STATUS.fragment, so a header sampled at E+1 is dropped too. A point whose
+                  header follows the idle cycle, at E+2 at the earliest, is handled normally.
+res_in_ready      low from edge L, so the last word is taken at L and none from L+1. High again
+                  from edge E+1, so the first word after reset is taken at E+2.
+res_out_valid     low from edge L+1, so the last word is handed over at L+1. High again from
+                  edge E+1, which loads the reset word (Result chain). Pending credits and
+                  results are lost.
+s_axi_*ready      awready, wready and arready are low at every aclk edge from L+1. They fall at
+                  edge L when L is an aclk edge, and as soon as rst_n falls when L lies between
+                  aclk edges. They rise again at edge E+5 when E lies between aclk edges and at
+                  E+6 when E is an aclk edge (awready and wready only while both write valids
+                  are high), so a request held through the reset is accepted at E+7 or E+8.
+s_axi_*valid      a request still open at the first aclk edge at or after L is answered at that
+                  edge (Requests during a reset). A bvalid or rvalid that the master has not
+                  taken is withdrawn when the aclk reset acts, at edge L+5 when L lies between
+                  aclk edges and at L+6 when L is an aclk edge, as AXI requires of a slave in
+                  reset.
 scan_out          tied low before scan insertion.
 ================  ==============================================================================
 
@@ -125,23 +135,28 @@ Data beat w (w = 0 to 255) holds bins 4w to 4w+3, bin 4w+k in bits 16k+15 to 16k
 When CTRL.enable is set, a header with the marker and a destination equal to ID starts a point
 that this instance consumes. Its beats do not go east; idle cycles go east in their place. Every
 other beat is forwarded east through one register, so hist_out follows hist_in by one cycle. The
-consume decision acts on the valid path only; hist_out_data always copies hist_in_data. When
-CTRL.enable is clear the instance forwards every beat.
+consume decision acts on the valid path only. hist_out_data copies hist_in_data in every cycle with
+hist_in_valid high, consumed beats included, and holds its value in idle cycles. When CTRL.enable
+is clear the instance forwards every beat.
 
-Outcomes of a consumed point:
+Whether a fill buffer is free is judged at the header beat, and a buffer that Coates frees in the
+header's cycle counts as free. Outcomes of a consumed point, with the events that each adds to
+DROPPED:
 
-=========================================  ===========  ==================  ===========
-Case                                       Stored       STATUS bit          Credit word
-=========================================  ===========  ==================  ===========
-257 beats, a fill buffer free              yes          none                yes, when Coates frees the buffer
-257 beats, both fill buffers busy          no           overrun             no
-gap before the 257th beat                  no           short               yes, at once
-more than 257 consecutive beats            yes          long                yes, as normal
-=========================================  ===========  ==================  ===========
+===============================  ================  ======  =============  =======  ====================
+Case                             Free fill buffer  Stored  STATUS bits    DROPPED  Credit word
+===============================  ================  ======  =============  =======  ====================
+257 beats                        yes               yes     none           0        when Coates frees it
+257 beats                        no                no      overrun        1        none
+gap before the 257th beat        yes               no      short          1        at once
+gap before the 257th beat        no                no      short          1        none
+more than 257 consecutive beats  yes               yes     long           1        when Coates frees it
+more than 257 consecutive beats  no                no      overrun, long  2        none
+===============================  ================  ======  =============  =======  ====================
 
 An enabled instance also removes from the chain a point whose header lacks the marker, whatever
-its destination, and sets STATUS.marker; it returns no credit because the owner is unknown.
-Beats after the 257th with no gap are dropped and set STATUS.long; the stored point is
+its destination, and sets STATUS.marker. It returns no credit, because the owner is unknown.
+Beats after the 257th with no gap are dropped and set STATUS.long once, and the stored point is
 unaffected. The dispatcher holds two credits per instance and spends one per point sent, so an
 overrun means that credits were lost, as after a reset.
 
@@ -149,8 +164,10 @@ Result chain
 ------------
 
 The chain is valid/ready. A word moves when valid and ready are both high at a rising edge of clk.
-Each hop is a two-entry skid buffer, so res_in_ready, res_out_valid and res_out_data all come from
-flops. Every word carries its type and the instance ID of its source:
+Each hop has two two-entry skid buffers, one at the west pins and one at the east pins, so
+res_in_ready, res_out_valid and res_out_data all come from flops. A hop holds up to four upstream
+words, and an empty hop passes a word in two cycles (taken from the west at edge t, it can be taken
+by the east neighbour at t+2). Every word carries its type and the instance ID of its source:
 
 =======  ===================  ==============================================================
 Bits     Field                Meaning
@@ -172,6 +189,10 @@ echo      25:16          bin of the echo, 0 to 1,023
 echo      15:0           estimate value at that bin, U16 with 4 fraction bits
 reset     26:0           zero, and the source field is zero too (the word is 32'hC000_0000)
 ========  =============  ====================================================================
+
+ID may be written while points and words are inside the instance. A header beat is matched against
+ID when it arrives, a result word takes its source from ID when the RL engine writes it into the
+result FIFO, and a credit word takes it when it leaves the merge.
 
 A result packet is one header followed by four echo words, largest echo first. Empty slots
 (fewer than four echoes) come last, with all payload bits zero but bit 26 clear. The words of one
@@ -224,16 +245,19 @@ Offset  Name         Type  Reset    Fields
 0x010   POINTS_IN    RO    0        points stored in a fill buffer, wraps at 2^32
 0x014   POINTS_OUT   RO    0        result packets queued, wraps at 2^32
 0x018   DROPPED      RO    0        error events, one for each short, overrun, marker,
-                                    fragment and long event, wraps at 2^32
+                                    fragment and long event, wraps at 2^32. The extra
+                                    beats of a long point and a run of fragment beats
+                                    count one event each.
 0x01C   PASS_CYCLES  RO    0        bits 7:0 the longest estimate pass seen since reset
 0x020   CONFIG       RO    NTAPS    bits 3:0 number of kernel taps
 0x400   KERNEL       RW    none     kernel k at 0x400 + 8k: low half (taps 0 to 3), then
                                     high half (taps 4 to 7) at 0x404 + 8k
 ======  ===========  ====  =======  ==========================================================
 
+Bits outside the listed fields of CTRL, ID, THRESHOLD and STATUS read zero and ignore writes.
 STATUS.idle is high when no point is held in any buffer or pipeline, no credit, result or reset
-word is pending, and both skid buffers are empty. An event that sets a sticky bit in the same cycle as a
-write that clears it leaves the bit set. The counters are 32 bits.
+word is pending, and both skid buffers of the result hop are empty. An event that sets a sticky bit
+in the same cycle as a write that clears it leaves the bit set. The counters are 32 bits.
 
 PASS_CYCLES is the largest number of clk cycles from the read of an estimate word (the corrected
 buffer in the first iteration) to the write of its updated word, measured on the buffers' chip
@@ -243,31 +267,34 @@ read of word 0 of the corrected buffer to the write of word 0 of est0.
 Kernel window
 -------------
 
-The kernel table holds 128 kernels, one 64-bit word each, tap k in bits 8k+7 to 8k. A build with
-NTAPS below eight ignores the upper taps. Taps are U8 and must sum to 256; the block does not
-check the sum.
+The kernel table holds 128 kernels, one 64-bit word each, tap k in bits 8k+7 to 8k. It stores and
+returns all 64 bits in every build, and a build with NTAPS below eight leaves the upper taps out of
+the deconvolution. Taps are U8 and must sum to 256. The block does not check the sum.
 
 A write to the low half of kernel k is held in a staging register. A write to the high half of
 kernel k commits the staging register and the written data to the table as one word. A high
-half written without a preceding low half commits whatever the staging register holds. A read of
-either half reads the table, not the staging register.
+half written without a preceding low half commits whatever the staging register holds. Reset does
+not clear the staging register, so a lone high half after a reset commits the low half written
+before it. A read of either half reads the table, not the staging register.
 
 Requests that meet on one resource:
 
 =======================================================  =======================================
 Case                                                     Outcome
 =======================================================  =======================================
-RL kernel fetch and an AXI commit to the same word       The fetch goes first and the point uses
-in one cycle                                             the old kernel. The commit follows in
+RL fetch and AXI commit of one kernel in one cycle       The fetch goes first and the point uses
+                                                         the old kernel. The commit follows in
                                                          the next free cycle.
-RL kernel fetch and an AXI read of the table             The fetch goes first; the read waits.
+RL kernel fetch and an AXI read of the table             The fetch goes first and the read waits.
 AXI read and write of one register in one cycle          The read returns the value before the
                                                          write.
 A sticky event and a write-1-to-clear in one cycle       The bit stays set.
 A credit and a result header ready in one cycle          The credit goes first. Inside a packet
                                                          the packet finishes first.
 An upstream and a local word ready in one cycle          Alternate, upstream first after reset.
-A point arriving while both fill buffers are full        Dropped, STATUS.overrun, no credit.
+A point arriving while both fill buffers are busy        Not stored and no credit. STATUS and
+                                                         DROPPED follow the outcomes under
+                                                         Histogram chain.
 =======================================================  =======================================
 
 A point uses the kernel that the table holds when the RL engine starts it, after Coates has
@@ -277,31 +304,35 @@ either the old or the new word, never a mix.
 Requests during a reset
 -----------------------
 
-From the first aclk edge at or after L the slave accepts nothing, and every request that it has
-accepted and not yet answered is answered at that edge with OKAY:
+The slave accepts no request at any edge from L+1 until its reset ends (Reset). Every request
+that it has accepted and not yet answered at the first aclk edge at or after L is answered at that
+edge with OKAY. When L is an aclk edge, this includes a request accepted at L.
 
 ==========================================  =================================================
 Request open at that edge                   Outcome
 ==========================================  =================================================
-register write                              answered; the register is written, and cleared
-                                            again by the reset
+register write                              answered. The register is written, and cleared
+                                            again by the reset.
 register read                               answered with the register's value
-kernel write (high half)                    answered; the table word is the new one if the
+kernel write (high half)                    answered. The table word is the new one if the
                                             port wrote it by edge L, else the old one, never
-                                            a mix
-kernel read                                 answered with its word if the port read it in
-                                            time, else with zero
+                                            a mix.
+kernel read                                 answered with its word when L is an aclk edge
+                                            and the port returned the word by edge L-1, else
+                                            with zero
 ==========================================  =================================================
 
-A response that the master has not taken when the aclk reset acts (L+5 or L+6) is withdrawn.
-Every response is offered at one aclk edge or more before that, so a master that holds bready
-and rready high during an instance's reset takes each one.
+A response that the master has not taken when the aclk reset acts (L+5 or L+6, Reset) is
+withdrawn. Every response is offered at one aclk edge or more before that, so a master that holds
+bready and rready high during an instance's reset takes each one.
 
 Recovery after a reset
 ----------------------
 
 A reset of any instance loses the points, words and credits held in it, including other
 instances' points passing through its histogram hop and other instances' words in its result
-hop. The block cannot restore them. After resetting any instance the chip must stop the
-dispatcher, let both chains drain, wait until every instance reads STATUS.idle = 1, and then give
-each instance two credits again.
+hop. The block cannot restore them. The reset also returns the instance's CTRL, ID and THRESHOLD
+to 0, so with CTRL.enable clear it would forward the points addressed to it. After resetting any
+instance the chip must stop the dispatcher, let both chains drain, wait until every instance reads
+STATUS.idle = 1, write ID, THRESHOLD and CTRL of the reset instance again, and then give each
+instance two credits again.

@@ -8,10 +8,11 @@ Release 1.2 is the block with the reset repairs, rebuilt from its RTL with relea
 two ECO rounds and its leakage ECO. Nothing else in the function changes. The repairs, each with
 its section in the interface specification:
 
-- The AXI slave accepts nothing from the first aclk edge at or after the edge at which rst_n is
-  first sampled low, until the aclk reset ends, and it answers at that edge every request that is
-  still open (Requests during a reset). Before, it accepted requests for up to six clk cycles into
-  the reset and left some of them unanswered, which hangs the chip's AXI controller.
+- The AXI slave accepts no request after the edge at which rst_n is first sampled low, whatever
+  the phase of aclk, until the aclk reset ends, and it answers at the first aclk edge at or after
+  that edge every request that is still open (Requests during a reset). Before, it accepted
+  requests for up to six clk cycles into the reset and left some of them unanswered, which hangs
+  the chip's AXI controller.
 - res_in_ready falls at the edge at which rst_n is first sampled low, so the result hop takes no
   word at the edge that clears it (Reset).
 - After every reset the instance sends one reset word, 32'hC000_0000, east ahead of every other
@@ -68,14 +69,12 @@ Release 1.1's limitations stand, and release 1.2 adds these. Sign-off's gatesim 
 the aclk divider too, as a nonblocking assignment without delay, so on the repaired netlists aclk
 rises after the clk flops have changed and every bench run fails at its reset checks. It stays open
 as a tool row in tb/pending, and scripts/gate_sim.sh runs the bench on both netlists in its place,
-with the divider modelled as in the RTL. When rst_n is first sampled low between aclk edges, the
-slave can still accept one request at the next clk edge (and answers it), because the 0.9 ns AXI
-output budget leaves no time for a flop clocked at that edge to reach the ready outputs. A reset
-word can also drop a packet of an instance east of the reset one when it overtakes that packet's
-last echoes, and that point is lost. A response that the master has not taken when the aclk reset
-acts is withdrawn. Survivor 22 of the default mutant draw (the reset word's priority over local
-words in take_local) changes nothing by reasoning, since the credit count and the FIFO are empty
-whenever a reset word is pending, but it has no proof.
+with the divider modelled as in the RTL. A reset word can also drop a packet of an instance east
+of the reset one when it overtakes that packet's last echoes, and that point is lost. A response
+that the master has not taken when the aclk reset acts is withdrawn. Survivor 22 of the default
+mutant draw (the reset word's priority over local words in take_local) changes nothing by
+reasoning, since the credit count and the FIFO are empty whenever a reset word is pending, but it
+has no proof.
 
 Release 1.1
 -----------

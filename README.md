@@ -128,11 +128,9 @@ Known weaknesses of the checks: sign-off's DRC samples 57 of the die's 285 windo
 draws so far, both clean in the judged rules), and ASAP7 has no LVS deck, so LVS traces metal to
 the cells' pins without extracting devices. Sign-off's gatesim cannot run the repaired netlists
 (tb/pending), and the project's gate_sim.sh that stands in uses the kit's typical Liberty functions
-through Yosys with no delays. When rst_n is first sampled low between aclk edges, the slave can
-still accept one request at the next clk edge (and answers it), because the 0.9 ns AXI output budget
-leaves no time for a flop clocked at that edge to reach the ready outputs. A reset word can drop a
-packet of an instance east of the reset one, whose point is then lost. The withdrawal of a response
-that the master has not taken when the aclk reset acts is not tested. The SRAMs are empty cells in the GDS with typical
+through Yosys with no delays. A reset word can drop a packet of an instance east of the reset one,
+whose point is then lost. The withdrawal of a response that the master has not taken when the aclk
+reset acts is not tested. The SRAMs are empty cells in the GDS with typical
 timing views only. Idle power of the whole block, SRAMs included, is not measured. The functional
 view SDC is not stable byte for byte, because OpenSTA's write_sdc puts the SRAM masters' derate
 lines in an order that changes between runs (run 27).
