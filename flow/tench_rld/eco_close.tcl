@@ -1,5 +1,5 @@
 # Closing ECO on the routed tench_rld: the last hold misses at FF, the clock select's control net and
-# one far clock leaf, then an incremental reroute. Reads 5_route.odb and writes 5_eco.odb.
+# the slow and far clock leaves, then a reroute. Reads 5_route.odb and writes 5_eco.odb.
 
 source flow/tench_rld/setup.tcl
 foreach file [lsort [glob flow/lib/*.tcl]] {
@@ -48,6 +48,33 @@ $inverter setLocation [expr {$x - 2 * [[$inverter getMaster] getWidth]}] $y
 $inverter setPlacementStatus PLACED
 puts $handle "moved [$inverter getName] to [expr {($x - 2 * [[$inverter getMaster] getWidth]) / double($dbu)}] [expr {$y / double($dbu)}] um"
 
+# Slow clock leaves
+# A leaf buffer with a sink over 50 ps of slew at FF on the routed wires gets the next drive up.
+# The clock pin limit of 60 ps holds at TT, where slews read about 4% above FF, and on the slowest
+# leaves the near sinks were almost as slow as the far ones, so the driver set the slew.
+set leaf_slew_ps 50
+set leaf_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set slow_leaves {}
+foreach pin [all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  set slew [expr {max([$vertex slew rise max], [$vertex slew fall max])}]
+  if {[sta::time_sta_ui $slew] <= $leaf_slew_ps} continue
+  set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+  foreach term [$net getITerms] {
+    set driver [$term getInst]
+    set name [$driver getName]
+    if {[$term isOutputSignal] && [[$driver getMaster] getName] eq "BUFx12_ASAP7_75t_L"
+        && (![dict exists $slow_leaves $name] || [dict get $slow_leaves $name] < $slew)} {
+      dict set slow_leaves $name $slew
+    }
+  }
+}
+dict for {name slew} $slow_leaves {
+  [$block findInst $name] swapMaster $leaf_master
+  puts $handle [format "resized %s to %s, worst sink slew %.1f ps at FF" $name [$leaf_master getName] \
+    [sta::time_sta_ui $slew]]
+}
+
 # Far clock leaf
 # Every leaf buffer whose sinks lie more than 30 um from it moves to their centre, so that the long
 # wire is on the lightly loaded net above it. One leaf gave 71 ps of clock slew at TT (limit 60).
@@ -82,8 +109,6 @@ set hold_margin_ps 5
 repair_timing -hold -hold_margin $hold_margin_ps
 
 eco_legalise $before
-# Run 28's reroute stopped with DRT-1231 on pins of nets that this round did not touch, so every
-# wire is routed again from the guides.
-eco_reroute $before eco $handle all
+eco_reroute $before eco $handle
 eco_fill_and_save eco 5_eco $handle
 close $handle

@@ -31,10 +31,10 @@ proc eco_legalise {before} {
   }
 }
 
-# The wires of every net on a new, moved or resized cell are destroyed and routed again. The
-# congestion and DRC reports are named after the round ($name). With scope "all", every net's wires
-# go and the router starts again from the guides.
-proc eco_reroute {before name handle {scope touched}} {
+# The nets on new, moved or resized cells get new guides. Then every wire is destroyed and the router
+# starts again from the guides, because an incremental reroute stopped with DRT-1231 on pins of nets
+# that the round had not touched, and routing again in the same session did not converge.
+proc eco_reroute {before name handle} {
   global report_dir
   set block [ord::get_db_block]
   set touched {}
@@ -56,26 +56,12 @@ proc eco_reroute {before name handle {scope touched}} {
     }
   }
   global_route -end_incremental -congestion_report_file $report_dir/congestion_$name.rpt
-  puts $handle "cells new, moved or resized: $changed; nets rerouted: [dict size $touched]"
-  if {$scope eq "all"} {
-    eco_destroy_wires $block $handle
-  }
+  puts $handle "cells new, moved or resized: $changed; nets with new guides: [dict size $touched]"
+  eco_destroy_wires $block $handle
 
-  # The router can stop with DRT-1231 on a pin that has lost its access point, on a net that the
-  # round did not touch. Routing again after that, with only that net's wires gone, stalled at 1,074
-  # violations in run 28, so every wire goes and the router runs once more from the guides.
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report_dir/${name}_drc.rpt -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    return
-  }
-  if {$scope eq "all" || ![regexp -line {Pin (\S+) does not have access point} $output -> pin]} {
+  if {[catch {detailed_route -output_drc $report_dir/${name}_drc.rpt -verbose 1} message]} {
     error "eco_reroute: detailed_route failed: $message"
   }
-  puts $handle "DRT-1231 on $pin"
-  eco_destroy_wires $block $handle
-  detailed_route -output_drc $report_dir/${name}_drc.rpt -verbose 1
 }
 
 proc eco_destroy_wires {block handle} {

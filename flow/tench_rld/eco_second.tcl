@@ -107,9 +107,6 @@ puts $handle [format "after repair, before reroute: fast hold WNS %.1f ps, TNS %
   [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
 
 eco_legalise $before
-# Run 28's reroute stopped with DRT-1231 in its first pass, and routing every wire again in the same
-# session then left 478 violations after 64 passes, so every wire goes before the first route, as in
-# the closing round.
-eco_reroute $before eco_second $handle all
+eco_reroute $before eco_second $handle
 eco_fill_and_save eco_second 5_eco2 $handle
 close $handle
