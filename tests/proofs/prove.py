@@ -46,6 +46,20 @@ MUTANTS = {
         "old": ".ENA(enable),",
         "new": ".ENA(1'b1),",
     },
+    # Survivor 22 of the default draw: take_local no longer waits for the reset word. The word is
+    # pending only in the first cycle after a reset, when the credit count and the FIFO are empty.
+    "res_tx_announce_local": {
+        "region": "res_tx",
+        "file": "rtl/tench_res_tx.sv",
+        "old": "assign take_local = out_room & ~announce & local_waiting",
+        "new": "assign take_local = out_room & local_waiting",
+    },
+    "res_tx_no_announce": {
+        "region": "res_tx",
+        "file": "rtl/tench_res_tx.sv",
+        "old": "      announce <= 1'b1;\n",
+        "new": "      announce <= 1'b0;\n",
+    },
     "rl_enable_low": {
         "region": "rl",
         "file": "rtl/tench_rl.sv",
@@ -121,15 +135,23 @@ def make_mutant(name, out):
 
 
 # Copies
+# Units that a miter compares whole, with every input free
+UNITS = {"picker": "tench_picker", "res_tx": "tench_res_tx"}
+
+
 def copy_script(region, files, copy, path):
     sources = " ".join(str(file) for file in files)
-    if region == "picker":
-        return f"""read_slang --threads 1 --top tench_picker {sources}
-hierarchy -top tench_picker
+    if region in UNITS:
+        unit = UNITS[region]
+        return f"""read_slang --threads 1 --top {unit} {sources}
+hierarchy -top {unit}
 flatten
+memory -nomap
+memory_map
+opt_clean
 select -assert-none t:$dlatch t:$adff t:$aldff t:$dffsr t:$mem*
 select -assert-none t:$dff t:$dffe %u w:clk %co1:+[CLK] t:$dff t:$dffe %u %i %d
-rename tench_picker {copy}
+rename {unit} {copy}
 write_rtlil {path}
 """
     # The region is cut from the block, so its ports and the gate's enable term are the block's own.
@@ -767,9 +789,10 @@ def main():
         yosys(out, copy, copy_script(region, copy_files, copy, out / f"{copy}.il"))
 
     stages = []
-    if region == "picker":
-        reads = f"read_rtlil {out}/gold.il\nread_rtlil {out}/mutant.il\nread_verilog -sv {PROOFS}/picker_miter.sv"
-        stages.append(dict(name="miter", top="tench_picker_miter", reads=reads, copies=["u_gold", "u_mutant"]))
+    if region in UNITS:
+        reads = (f"read_rtlil {out}/gold.il\nread_rtlil {out}/mutant.il\n"
+                 f"read_verilog -sv {PROOFS}/{region}_miter.sv")
+        stages.append(dict(name="miter", top=f"{UNITS[region]}_miter", reads=reads, copies=["u_gold", "u_mutant"]))
     else:
         # Pass lemmas
         # The pass counter's absolute time differs between the copies, so the region miter uses

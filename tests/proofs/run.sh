@@ -9,7 +9,7 @@ limit=${PROOF_LIMIT:-1700}
 if [ $# -gt 0 ]; then
     mutants=("$@")
 else
-    mutants=(picker_rise1_high rl_state2_high rl_gate_enable_high)
+    mutants=(picker_rise1_high res_tx_announce_local rl_state2_high rl_gate_enable_high)
 fi
 
 mkdir -p "$build"

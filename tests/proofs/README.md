@@ -7,7 +7,7 @@ from one arbitrary power-up state, shared flop by flop, and the miter holds rese
 
 Run them from the top of the checkout:
 
-    tests/proofs/run.sh                      # the three survivors
+    tests/proofs/run.sh                      # the four survivors
     tests/proofs/run.sh rl_enable_low        # a control that the testbench catches
 
 Scratch output goes to `build/proofs`, or to `PROOF_BUILD`. `PROOF_LIMIT` gives the seconds of one
@@ -22,6 +22,15 @@ pickers at every output in every cycle, with all picker inputs free, which cover
 engine can send. pdr proves it in 9 seconds, after a bounded search of 120 seconds, because
 `open_value_q` is only read while the plateau is open, and then every bin since its start has had
 the same value.
+
+## Result hop
+
+Survivor 22 of the default draw drops `~announce` from `take_local`, so a local word could be taken
+in the cycle that sends the reset word. The miter compares two free-standing result hops at every
+output in every cycle, with all inputs free. The reset word is pending only in the first cycle
+after a reset, when the credit count and the result FIFO are empty, so no local word waits then.
+pdr proves it, after a bounded search of 120 seconds, although the skids and the FIFO hold over a
+thousand data flops.
 
 ## RL clock region
 
@@ -76,15 +85,19 @@ The draws are those of the RTL with the reset repairs (commit cd8ebc9), where th
 numbers the picker survivor 27 and the RL one 29 (28 and 30 on earlier RTL). On that RTL one command,
 `tests/proofs/run.sh picker_rise1_high rl_state2_high rl_gate_enable_high rl_enable_low
 picker_rise1_low` with the default limit, gave the verdicts below in 838 s (exit 1, from the two
-controls). The times of the earlier RTL (commit cf0b162) are in parentheses:
+controls). The two result hop mutants were run alone on the RTL with the AXI ready gate (commit
+869c161), whose result hop is that of cd8ebc9, with `PROOF_LIMIT=600`. The times of the earlier RTL
+(commit cf0b162) are in parentheses:
 
 | Mutant | Verdict | Time | Engines |
 | --- | --- | --- | --- |
 | picker_rise1_high (survivor 27) | proved | 128 s (129) | bounded search (12 frames), pdr |
 | rl_state2_high (survivor 29) | proved | 295 s (395) | BDD reachability, pdr, bounded search (27 frames), k-induction |
 | rl_gate_enable_high (seed 1 survivor 15) | proved | 308 s (374) | BDD reachability, pdr, bounded search (27 frames), k-induction |
+| res_tx_announce_local (survivor 22) | proved | 445 s | bounded search (14 frames), pdr |
 | picker_rise1_low (control) | counterexample in frame 5 at `echo_value` | 1 s (2) | bounded search |
 | rl_enable_low (control) | counterexample in frame 2 at `pkt_reserve` and `rl_idle` | 106 s (178) | bounded search |
+| res_tx_no_announce (control) | counterexample in frame 1 at `idle` | 1 s | bounded search |
 
 On both RL survivors the lemma stage took 32 to 35 seconds with BDD reachability and the idle stage
 1 second with pdr (an invariant of 14 clauses). The miter stage took about 260 seconds, of which the
