@@ -43,6 +43,35 @@ suppress_message STA 1212
 
 proc ps {seconds} { sta::time_sta_ui $seconds }
 
+# Setup paths that the guard judges
+# The AXI ready latch takes rst_n half a clk cycle after it opens, so its D pin borrows and the timer
+# gives it a slack of exactly zero. The paths from its Q start from the borrowed time and are judged
+# as every other, so a latch D pin at zero slack is left out. Below zero it counts.
+proc borrowing {path} {
+  set pin [get_property $path endpoint]
+  return [expr {[string match {D[HL]Lx*} [get_property [get_cells -of_objects $pin] ref_name]]
+    && [get_property $path slack] == 0.0}]
+}
+
+proc setup_paths {slack_max {count 1000000}} {
+  set paths {}
+  foreach path [find_timing_paths -path_delay max -slack_max $slack_max -group_path_count $count \
+      -endpoint_path_count 1 -sort_by_slack] {
+    if {![borrowing $path]} {
+      lappend paths $path
+    }
+  }
+  return $paths
+}
+
+proc setup_wns {} {
+  set paths [setup_paths 1e30 10]
+  if {![llength $paths]} {
+    error "eco_leakage: no setup path to judge"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
 if {$step eq "time"} {
   set corners [list $::env(LEAKAGE_CORNER)]
   if {$::env(LEAKAGE_MODE) eq "shift"} {
@@ -55,7 +84,7 @@ if {$step eq "time"} {
   set scene [sta::find_scene $::env(LEAKAGE_CORNER)]
   set handle [open $::env(LEAKAGE_OUT) w]
   puts $handle [format "setup %.3f %.3f hold %.3f %.3f" \
-    [ps [sta::worst_slack_scene $scene max]] [ps [sta::total_negative_slack_scene_cmd $scene max]] \
+    [setup_wns] [ps [sta::total_negative_slack_scene_cmd $scene max]] \
     [ps [sta::worst_slack_scene $scene min]] [ps [sta::total_negative_slack_scene_cmd $scene min]]]
   close $handle
   exit
@@ -70,7 +99,7 @@ read_spef -corner slow $block_dir/views/${design}_SS.spef
 set block [ord::get_db_block]
 set db [ord::get_db]
 set slow [sta::find_scene slow]
-proc wns {} { ps [sta::worst_slack_scene $::slow max] }
+proc wns {} { setup_wns }
 proc tns {} { ps [sta::total_negative_slack_scene_cmd $::slow max] }
 
 file mkdir $report_dir
@@ -232,7 +261,7 @@ foreach threshold $thresholds {
   }
   set reverted 0
   for {set pass 0} {$pass < 12 && [wns] < $guard_ps} {incr pass} {
-    set ends [find_timing_paths -path_delay max -slack_max $guard_ps -group_path_count 1000000 -endpoint_path_count 1]
+    set ends [setup_paths $guard_ps]
     set count 0
     foreach end $ends {
       set need [expr {$guard_ps - [get_property $end slack]}]
