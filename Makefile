@@ -92,7 +92,8 @@ clean:
 CLOCK_INPUTS := $(SDC_FILE) constraints/shift.sdc $(LIB_TCL) $(SETUP) $(FLOW_DIR)/clock.tcl
 ROUTE_INPUTS := $(SDC_FILE) $(LIB_TCL) $(SETUP) $(FLOW_DIR)/route.tcl
 ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.spef $(SDC_FILE) $(LIB_TCL) $(SETUP) $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/eco_close.tcl
-ECO_SECOND_INPUTS := $(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/5_eco.spef $(SDC_FILE) $(LIB_TCL) $(SETUP) $(FLOW_DIR)/eco_lib.tcl $(FLOW_DIR)/eco_second.tcl
+ECO_SECOND_INPUTS := $(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/5_eco.spef $(SDC_FILE) constraints/shift.sdc $(LIB_TCL) $(SETUP) $(FLOW_DIR)/eco_lib.tcl \
+  $(FLOW_DIR)/eco_second.tcl
 FINAL_INPUTS := $(BUILD_DIR)/5_eco2.odb $(LIB_TCL) $(SETUP) $(FLOW_DIR)/final.tcl scripts/render_routed.py
 VIEWS_INPUTS := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.v $(SDC_FILE) $(LIB_TCL) $(SETUP) $(FLOW_DIR)/views.tcl
 SHIFT_SIM_INPUTS := $(BUILD_DIR)/6_final.v $(BUILD_DIR)/reports/scan_chains.txt scripts/shift_sim.sh \

@@ -12,7 +12,8 @@ the twin. Written as the other flops are, the divider's output would change in t
 every clk flop, and the aclk flops at a shared edge would take the clk flops' new values, where the
 hold check makes the silicon take the old ones. As in the RTL, aclk then rises in the same step as clk.
 Latches take D by a nonblocking assignment, for the same reason: a flop on the edge at which a latch
-opens takes the latch's old value.
+opens takes the latch's old value. Verilator gives such a flop the new value while the latch's block
+is written as always @*, so its sensitivity list names the enable and D.
 """
 import gzip
 import re
@@ -60,12 +61,13 @@ if not modules:
 flop_assignment = re.compile(r"(always @\(posedge \w+\)\s*\n\s*\S+) <= ")
 
 # Latches
-latch_assignment = re.compile(r"(always @\*\s*\n\s*if \(!?\w+\) \S+) = ")
+latch_assignment = re.compile(r"always @\*(\s*\n\s*if \(!?(\w+)\) \S+) = ")
 latches = [name for name in modules if re.match(r"D[HL]Lx", name)]
 if not latches:
     fail("the kit's Liberty gave no latch model")
 for name in latches:
-    modules[name], count = latch_assignment.subn(lambda match: match.group(1) + " <= ", modules[name])
+    modules[name], count = latch_assignment.subn(
+        lambda match: f"always @({match.group(2)} or D){match.group(1)} <= ", modules[name])
     if count == 0:
         fail(f"the latch model {name} has no assignment to make nonblocking")
 

@@ -5,8 +5,8 @@
 # ECO_STEP=swap (the default) reads the block's 6_final.odb and its SS parasitics from the block's build
 # folder (LEAKAGE_BLOCK_DIR, default build/tench_rld), swaps, checks the electrical limits, writes
 # $build_dir/5_leakage.odb (BUILD_DIR is the ECO's own folder), then times hold at FF in both modes and
-# setup in shift mode at SS on both databases, each in a session of its own, and stops if either
-# became worse than the released block's.
+# setup in shift mode at SS on both databases, each in a session of its own, and stops if hold falls
+# below release 1.0's or setup below the guard.
 # ECO_STEP=time is that timing session: LEAKAGE_ODB, LEAKAGE_SPEF, LEAKAGE_MODE (func, shift),
 # LEAKAGE_CORNER (slow, fast) and LEAKAGE_OUT.
 
@@ -355,7 +355,9 @@ foreach name [lsort [dict keys $swapped]] {
 close $list_handle
 stage_save 5_leakage
 
-# Hold at FF in both modes and setup at SS in shift mode, before and after, one session each
+# Hold at FF in both modes and setup at SS in shift mode, before and after, one session each. The
+# target for hold is release 1.0's, so a swap may take a little hold from a path that has more.
+set hold_floor_ps {func 5.629 shift 4.331}
 set sessions {}
 foreach {mode corner spef} {func fast FF shift fast FF shift slow SS} {
   foreach side {before after} {
@@ -407,8 +409,8 @@ foreach {mode corner} {func fast shift fast shift slow} {
   lassign [dict get $timing before,$mode,$corner] setup_before hold_before
   lassign [dict get $timing after,$mode,$corner] setup_after hold_after
   say [format "  %-5s %-4s %9.2f %9.2f %7.2f %7.2f" $mode $corner $setup_before $setup_after $hold_before $hold_after]
-  if {$corner eq "fast" && $hold_after < $hold_before} {
-    lappend failed "hold at FF in $mode mode fell from $hold_before to $hold_after ps"
+  if {$corner eq "fast" && $hold_after < [dict get $hold_floor_ps $mode]} {
+    lappend failed "hold at FF in $mode mode fell from $hold_before to $hold_after ps, below [dict get $hold_floor_ps $mode] ps"
   }
   if {$corner eq "slow" && $setup_after < $guard_ps} {
     lappend failed "setup at SS in $mode mode is $setup_after ps, below the guard"

@@ -3,6 +3,8 @@
 #                     the router's patches from the session's database)
 #   ECO_STEP=repair   buffers the scan_mode port net, repairs the last hold misses at FF, reroutes the
 #                     touched nets and writes 5_eco2.odb
+#   ECO_STEP=shift_hold  lists the endpoints below the hold margin at FF in shift mode (run by the
+#                     repair session)
 # Its causes, from the timing group of the sign-off command on the closing ECO's database:
 # - scan_mode drives the clock select's inverter and select 177 um from its pin with the chip's
 #   driver alone, 404 ps of slew at SS (limit 320). scan_mode is constant in every mode, so neither
@@ -31,9 +33,32 @@ if {$step eq "extract"} {
   write_spef $build_dir/5_eco.spef
   exit
 }
-if {$step ne "repair"} {
-  error "eco_second: ECO_STEP must be extract or repair, not $step"
+
+# Hold margin at FF. It covers the difference between this session's parasitics for the new and
+# rerouted wires and sign-off's extraction; the closing ECO's 5 ps left a 0.3 ps miss.
+set hold_margin_ps 8
+
+# The repair session's database after its repair, with the closing ECO's parasitics. Its new nets have
+# none, so their loads are the pins alone, which reads less hold than they have.
+if {$step eq "shift_hold"} {
+  set corners {fast}
+  stage_open $::env(ECO_SHIFT_ODB)
+  read_spef -corner fast $build_dir/5_eco.spef
+  set ::clock_tree_built 1
+  set ::env(SDC_FILE) constraints/shift.sdc
+  stage_read_sdc
+  set handle [open $::env(ECO_SHIFT_HOLD) w]
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin_ps -group_path_count 1000 \
+      -endpoint_path_count 1] {
+    puts $handle [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  close $handle
+  exit
 }
+if {$step ne "repair"} {
+  error "eco_second: ECO_STEP must be extract, shift_hold or repair, not $step"
+}
+
 
 # The fast corner alone, since aclk's latency through its divider mixes the corners when both are loaded
 set corners {fast}
@@ -98,11 +123,62 @@ foreach inst [list $port_buffer $repeater] {
     [[[$inst findITerm Y] getNet] getName]]
 }
 
-# Hold at FF. The margin covers the difference between this session's parasitics for the new and
-# rerouted wires and sign-off's extraction; the closing ECO's 5 ps left a 0.3 ps miss.
-set hold_margin_ps 8
+# Hold at FF
 repair_timing -hold -hold_margin $hold_margin_ps
-puts $handle [format "after repair, before reroute: fast hold WNS %.1f ps, TNS %.1f ps" \
+puts $handle [format "after repair: fast hold WNS %.1f ps, TNS %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+  [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+
+# Shift-mode hold after that repair, in a session of its own with the shift constraints
+file mkdir $build_dir/objects
+set shift_odb $build_dir/objects/eco_second_repaired.odb
+set shift_hold_file $build_dir/objects/eco_shift_hold.txt
+file delete $shift_hold_file
+write_db $shift_odb
+exec env ECO_STEP=shift_hold ECO_SHIFT_ODB=$shift_odb ECO_SHIFT_HOLD=$shift_hold_file \
+  THREAD_COUNT=$thread_count openroad -no_init -exit [info script] >& $build_dir/logs/eco_shift_hold.log
+if {![file exists $shift_hold_file]} {
+  error "eco_second: the shift hold session wrote nothing, log in $build_dir/logs/eco_shift_hold.log"
+}
+set stream [open $shift_hold_file]
+set shift_hold [read $stream]
+close $stream
+
+# Hold leftovers
+# repair_timing can stop short of its margin (RSZ-0064), and it does not see shift mode. Each pin
+# below the margin in either mode gets delay buffers in front of it, where setup cannot
+# suffer: the ready latch's D, which borrows, a scan input, whose setup is timed over the shift
+# period, or a D pin with 300 ps of setup slack at FF.
+set leftovers {}
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin_ps -group_path_count 1000 \
+    -endpoint_path_count 1] {
+  lappend leftovers [list [get_full_name [get_property $path endpoint]] [get_property $path slack] func]
+}
+foreach entry [split [string trim $shift_hold] "\n"] {
+  lassign $entry name slack
+  lappend leftovers [list $name $slack shift]
+}
+set fixed {}
+foreach entry $leftovers {
+  lassign $entry name slack mode
+  if {[dict exists $fixed $name]} continue
+  set pin [get_pins $name]
+  set cell [get_cells -of_objects $pin]
+  set setup [get_property $pin slack_max]
+  if {![string match {D[HL]Lx*} [get_property $cell ref_name]] && [get_property $pin lib_pin_name] ne "SI"
+      && !($setup ne "" && $setup >= 300)} {
+    puts $handle [format "left below the margin: %s %.1f ps (%s), setup %s ps at FF" $name $slack $mode $setup]
+    continue
+  }
+  # A BUFx2 of RVT adds about 12 ps at FF
+  set count [expr {int(ceil(($hold_margin_ps - $slack) / 12.0))}]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
+  }
+  dict set fixed $name $count
+  puts $handle [format "%d delay buffers before %s, hold %.1f ps (%s)" $count $name $slack $mode]
+}
+puts $handle [format "after the delay buffers: fast hold WNS %.1f ps, TNS %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
   [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
 
