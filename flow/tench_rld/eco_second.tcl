@@ -158,6 +158,10 @@ foreach entry [split [string trim $shift_hold] "\n"] {
   lassign $entry name slack
   lappend leftovers [list $name $slack shift]
 }
+proc estimate {pin offset} {
+  set now [get_property $pin slack_min]
+  expr {abs($now) < 1e20 ? $now - $offset : "none"}
+}
 set fixed {}
 foreach entry $leftovers {
   lassign $entry name slack mode
@@ -170,13 +174,27 @@ foreach entry $leftovers {
     puts $handle [format "left below the margin: %s %.1f ps (%s), setup %s ps at FF" $name $slack $mode $setup]
     continue
   }
-  # A BUFx2 of RVT adds about 12 ps at FF
-  set count [expr {int(ceil(($hold_margin_ps - $slack) / 12.0))}]
-  for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
+  # At the latch sign-off read 3.8 ps less hold than this session (run 30), so it gets 4 ps more. A
+  # shift-mode pin is judged on its func slack plus what it lacked in shift mode.
+  set target [expr {$hold_margin_ps + ([string match {D[HL]Lx*} [get_property $cell ref_name]] ? 4 : 0)}]
+  # A pin with no hold check in func mode gets one BUFx2 for every 8 ps it lacks.
+  set offset [expr {$mode eq "shift" ? [get_property $pin slack_min] - $slack : 0}]
+  set count 0
+  if {[estimate $pin $offset] eq "none"} {
+    set count [expr {int(ceil(($target - $slack) / 8.0))}]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
+    }
+  } else {
+    while {$count < 4 && [estimate $pin $offset] < $target} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name eco_hold -net_name eco_hold_net
+      incr count
+    }
   }
   dict set fixed $name $count
-  puts $handle [format "%d delay buffers before %s, hold %.1f ps (%s)" $count $name $slack $mode]
+  set now [estimate $pin $offset]
+  puts $handle [format "%d delay buffers before %s, hold %.1f ps (%s), now %s ps" $count $name $slack $mode \
+    [expr {$now eq "none" ? "untimed" : [format %.1f $now]}]]
 }
 puts $handle [format "after the delay buffers: fast hold WNS %.1f ps, TNS %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
