@@ -62,7 +62,7 @@ S4     serious   aclk_phase aligned with the chip's aclk makes     aclk_phase is
                  the block's aclk rise a clk cycle late, in        next value of the chip's aclk,    relation); integration notes
                  antiphase.                                        high in the cycle before it
                                                                    rises
-H1     serious   The Liberty view holds one clock-to-output table  Early views (tench_rld_CORNER_    check_liberty judges the earliest
+H1     serious   The Liberty view holds one clock-to-output table  Early views (tench_rld_CORNER\_   check_liberty judges the earliest
                  per output edge, from the latest path. On the     early.lib) for min analysis,      output at SS, TT and FF; fault
                  same path the earliest arrival is up to 30 ps     with each output's tables from    late_early_view_output;
                  shorter at SS (the kit's pin capacitance          its earliest path; the late       check_abutment times the hop's
@@ -76,9 +76,12 @@ C1     serious   Instance 1 is reset while its hop holds echoes    One reset wor
                                                                    packet
 C2     serious   The AXI slave accepts requests for up to six      The slave stops at the first      test=reset_axi (each request
                  clk cycles after the clk side is in reset, and    aclk edge of a reset, from        kind over a sweep of reset
-                 a table request open when the reset starts        rst_n's own sample, and answers   starts)
-                 never completes, so the controller waits for a    every open request at once
-                 response for good.
+                 a table request open when the reset starts        rst_n's own sample, and answers   starts, and requests at the
+                 never completes, so the controller waits for a    every open request at once. A     ready gate with rst_n first
+                 response for good.                                latch on rst_n, open while aclk   low between aclk edges)
+                                                                   is high, takes the readies down
+                                                                   before an aclk edge at which
+                                                                   the clk logic is in reset.
 =====  ========  ================================================  ================================  ===============================
 
 Noted without a fix: corrected values saturate at 4,095.94 by the fixed format, so a bin with more

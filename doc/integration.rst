@@ -8,10 +8,14 @@ chain pass from each copy's east edge straight into the next copy's west edge, s
 wiring between instances. These notes are for release 1.2, the block with the reset repairs and
 release 1.1's leakage ECO on it (release notes, Release 1.2). Its behaviour at a reset is in Reset
 below and in the interface specification. Outline, pins, abutment, clocks' structure, power pins
-and test are release 1.1's unchanged. The timing, power and drop figures below are release 1.1's,
-from run 25 of the run records (the ECO database and its views) unless a release 1.0 run is named,
-because release 1.2's build (run 28) has not yet reached its views and sign-off. Release 1.2's
-views must be used once built, since its netlist and layout differ from release 1.1's.
+and test are release 1.1's unchanged. Release 1.2's views come from run 30 of the run records and
+must be used, since its netlist and layout differ from release 1.1's. The timing, power and drop
+figures below are still release 1.1's, from run 25 (the ECO database and its views) unless a release
+1.0 run is named. They have not been measured again on release 1.2's views; run 30's sign-off and
+check figures are in the release notes, Release 1.2. In release 1.2's views the four port arcs
+through the AXI ready latch (rst_n setup and the latest output of awready, wready and arready)
+disagree with the block's own timing by up to 948 ps, so the top should time rst_n against its port
+budget (Reset) rather than against the view's setup arc.
 
 Hand-off views
 --------------

@@ -5,7 +5,9 @@ Release 1.2
 -----------
 
 Release 1.2 is the block with the reset repairs, rebuilt from its RTL with release 1.1's flow, its
-two ECO rounds and its leakage ECO. Nothing else in the function changes. The repairs, each with
+two ECO rounds and its leakage ECO. The closing rounds now also give slow clock leaves the next drive
+up and put delay buffers before the last hold misses of both modes. Nothing else in the function
+changes. The repairs, each with
 its section in the interface specification:
 
 - The AXI slave accepts no request after the edge at which rst_n is first sampled low, whatever
@@ -25,36 +27,49 @@ its section in the interface specification:
 The outline, pins and floorplan are release 1.1's. Because the RTL changed, every database, the
 GDS and every view differ from release 1.1's, so the chip must take all of release 1.2's views.
 
+The AXI ready gate is a latch on rst_n (u_clock_reset.u_ready_latch, DHLx1), open while aclk is
+high, and an AND gate on awready, wready and arready. A reset that begins in the first clk cycle of
+an aclk period takes the readies down within it, before the aclk edge at which the clk logic enters
+reset.
+
 Status
 ~~~~~~
 
-Release 1.2 is **not signed off**. Its build, run 28 of the run records, reached the block's final
-database, GDS and views with no router violation. Sign-off's routing, slack, electrical,
-parasitics, corners and clocks groups on that database passed but for one clock pin at 60.093 ps
-of slew at TT (limit 60 ps). The rest of the sign-off, the leakage ECO on the new block and the
-project's checks on its netlists have not run. Sign-off's gatesim cannot run the repaired netlists
-(Known limitations), so both configurations can end SIGNOFF OPEN at best, with the project's
-gate_sim.sh standing in for it.
+Release 1.2 is **not signed off**. Its build, run 30 of the run records, made the block from
+synthesis to its final database, GDS and views, and the leakage ECO on that block, whose database is
+the release. ``make signoff SIGNOFF_ARGS=--record`` on them (the block's sign-off run again alone
+after a pending row's reason was lengthened) ended SIGNOFF OPEN for both configurations, 27 checks
+passed each, with every failure listed in tb/pending:
+
+- sign-off's gatesim on both, a tool row (Known limitations), with gate_sim.sh passing 44 of 44 runs
+  on each of the three netlists in its place;
+- the ECO's two setup goals, a tool row: sign-off's setup figures take the ready latch's borrowing,
+  a slack of exactly 0 by the timer's convention, as the worst setup slack;
+- the views' four arcs through the ready latch, which check_liberty finds off by up to 947.7 ps, and
+  the three faults whose checks therefore, or because of the block's idle ratio, fail without them;
+- the block database's idle ratio of 15.6% before its leakage ECO. The release's database gives
+  11.3%.
 
 Figures
 ~~~~~~~
 
-Run 28's block database before the leakage ECO, from sign-off's groups above, the views' own
-timing sessions and the project's gate_sim.sh and check_power_ratio
-(runs/excerpts/run28_partial_signoff.txt). The idle ratio of the release's own database, after the
-leakage ECO, is not yet measured:
+Run 30, from sign-off and the project's checks in the same ``make signoff``
+(runs/excerpts/run30_make_signoff.txt). Slack leaves out the ready latch's D, which borrows:
 
 =========================================  ==================  ===========================
-Figure                                     Limit               Run 28
+Figure                                     Limit               Run 30, ECO (block)
 =========================================  ==================  ===========================
-Setup slack, every mode and corner         met                 +36.3 ps
-Hold slack, every mode and corner          met                 +0.5 ps
-Clock pin slew at TT                       60 ps               60.093 ps, one pin over
-Clock insertion clk, aclk at SS            350 / 420 ps        240.6, 287.4 ps
-Clock skew clk, aclk at SS                 80 ps               47.8, 12.9 ps
+Setup slack at SS, func                    +20 ps (ECO)        +35.6 ps (+69.5 ps)
+Setup slack at SS, shift                   +20 ps (ECO)        +3,539.8 ps (+3,578.5 ps)
+Hold slack at FF, func and shift           +5.6, +4.3 ps       +6.3, +6.9 ps (+7.5, +6.8 ps)
+Clock pin slew at TT                       60 ps               54.0 ps (block)
+Clock insertion clk, aclk at SS            350 / 420 ps        279.9, 322.9 ps
+Clock skew clk, aclk at SS                 80 ps               47.9, 13.3 ps
+Leakage at SS against the block            at least 40% less   63.5% less (0.2639 mW)
+Idle over rated-load cell power            at most 15%         11.3% (15.6%, a miss)
+Liberty views against the block            within 10 ps        616 of 620 arcs a corner
 Router violations                          0                   0
-Idle over rated-load cell power            at most 15%         15.5% (1.988 of 12.820 mW), a miss
-Bench on the final netlist (gate_sim.sh)   every run passes    44 of 44
+Bench on the netlists (gate_sim.sh)        every run passes    44 of 44 on each
 =========================================  ==================  ===========================
 
 On the RTL the bench's figures are unchanged: 4,311 cycles a point at full load, 5,104 cycles of
@@ -69,12 +84,12 @@ Release 1.1's limitations stand, and release 1.2 adds these. Sign-off's gatesim 
 the aclk divider too, as a nonblocking assignment without delay, so on the repaired netlists aclk
 rises after the clk flops have changed and every bench run fails at its reset checks. It stays open
 as a tool row in tb/pending, and scripts/gate_sim.sh runs the bench on both netlists in its place,
-with the divider modelled as in the RTL. A reset word can also drop a packet of an instance east
-of the reset one when it overtakes that packet's last echoes, and that point is lost. A response
-that the master has not taken when the aclk reset acts is withdrawn. Survivor 22 of the default
-mutant draw (the reset word's priority over local words in take_local) changes nothing by
-reasoning, since the credit count and the FIFO are empty whenever a reset word is pending, but it
-has no proof.
+with the divider modelled as in the RTL. The Liberty views model the four port arcs through the
+ready latch differently from the block's own timing (rst_n setup, and the latest output of the three
+readies), and which figure the top should use there has not been worked out. The chip must keep
+rst_n to its port budget, which sign-off times on the flat block. A reset word can also drop a
+packet of an instance east of the reset one when it overtakes that packet's last echoes, and that
+point is lost. A response that the master has not taken when the aclk reset acts is withdrawn.
 
 Release 1.1
 -----------
