@@ -82,7 +82,8 @@ Known limitations
 
 Release 1.1's limitations stand, and release 1.2 adds these. Sign-off's gatesim runs every flop,
 the aclk divider too, as a nonblocking assignment without delay, so on the repaired netlists aclk
-rises after the clk flops have changed and every bench run fails at its reset checks. It stays open
+rises after the clk flops have changed and the bench runs that reset the block in operation fail at
+their reset checks. It stays open
 as a tool row in tb/pending, and scripts/gate_sim.sh runs the bench on both netlists in its place,
 with the divider modelled as in the RTL. The Liberty views model the four port arcs through the
 ready latch differently from the block's own timing (rst_n setup, and the latest output of the three

@@ -22,14 +22,15 @@ collector drops every partial packet; and the RTL's aclk changes in the same sim
 
 Release 1.2 is **not signed off**. Run 30 built the block from synthesis to its final database, GDS
 and views, and the leakage ECO on it, which is release 1.2's database. One `make signoff
-SIGNOFF_ARGS=--record` signed off the ECO configuration and ran the project's checks on both
+SIGNOFF_ARGS=--record` ran the ECO configuration's sign-off and the project's checks on both
 databases; the block's own sign-off stopped at once on a pending row whose reason was too short and
 ran again alone with the same arguments after the fix (runs/excerpts/run30_make_signoff.txt). Both
 end **SIGNOFF OPEN**, 27 checks passed each, and every failure is a row of tb/pending:
 
 - gatesim, both configurations ('tool:'). Sign-off's gatesim writes the aclk divider as a
-  nonblocking assignment without delay, so aclk rises after the clk flops have changed and every run
-  fails at the bench's reset checks (`read accepted at L+22`, where the RTL gives E+8). The project's
+  nonblocking assignment without delay, so aclk rises after the clk flops have changed, and the three
+  runs that reset the block in operation fail at the bench's reset checks on both netlists (`read
+  accepted at L+22`, that is E+6, where the RTL gives E+7 or E+8). The project's
   scripts/gate_sim.sh stands in and passes 44 of 44 runs on the synthesized netlist, the block's
   final netlist and the ECO's.
 - The ECO's two setup goals ('tool:'). Sign-off's setup figures take the AXI ready latch's 'latch
