@@ -142,8 +142,8 @@ The testbench passes all eleven runs on the RTL, and the row bench (scripts/row_
 three runs of three chained instances, among them the splice run of a reset that cuts two packets.
 Every check added for the reset repairs and the AXI ready gate fails on the RTL before them. In run
 30's sign-off coverage is 99.7% of lines and 99.5% of branches, and mutants are 27 of 30 and 20 of
-20 control mutants caught in the default draw (29 of 30 and 20 of 20 with --seed 1 on commit
-cd8ebc9's RTL, not drawn again since). tench_clock_reset is kept out of the mutant runs, because
+20 control mutants caught in the default draw, and 29 of 30 and 20 of 20 with --seed 1 (a run of
+its own on this RTL). tench_clock_reset is kept out of the mutant runs, because
 Yosys writes the divider's blocking assignment back as a plain flop. Survivors 22 (the reset word's
 priority over local words), 27 (picker rise1) and 29 (RL state[2]) of the default draw and 15 (RL
 gate enable) of the second change no output of the block: tests/proofs/run.sh proves them by pdr
