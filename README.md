@@ -24,8 +24,10 @@ Release 1.2 is **not signed off**. Run 30 built the block from synthesis to its 
 and views, and the leakage ECO on it, which is release 1.2's database. One `make signoff
 SIGNOFF_ARGS=--record` ran the ECO configuration's sign-off and the project's checks on both
 databases; the block's own sign-off stopped at once on a pending row whose reason was too short and
-ran again alone with the same arguments after the fix (runs/excerpts/run30_make_signoff.txt). Both
-end **SIGNOFF OPEN**, 27 checks passed each, and every failure is a row of tb/pending:
+ran again alone with the same arguments after the fix. A second run of both configurations without
+--record then passed record (23 of 23 figures within 2% of runs/signoff.csv) and ended like the
+first (runs/excerpts/run30_make_signoff.txt). Both end **SIGNOFF OPEN**, 28 checks passed each, and
+every failure is a row of tb/pending:
 
 - gatesim, both configurations ('tool:'). Sign-off's gatesim writes the aclk divider as a
   nonblocking assignment without delay, so aclk rises after the clk flops have changed, and the three
@@ -162,8 +164,7 @@ whose point is then lost. The withdrawal of a response that the master has not t
 reset acts is not tested. The SRAMs are empty cells in the GDS with typical timing views only. Idle
 power of the whole block, SRAMs included, is not measured. The functional view SDC is not stable
 byte for byte, because OpenSTA's write_sdc puts the SRAM masters' derate lines in an order that
-changes between runs (run 27). Run 30's figures were recorded with --record, and no sign-off has
-compared a build with them since.
+changes between runs (run 27).
 
 ## Layout of the repository
 
