@@ -74,14 +74,12 @@ C1     serious   Instance 1 is reset while its hop holds echoes    One reset wor
                  first header, two echoes and two echoes of the    collector drops every partial
                  next point as one whole packet.                   packet, then echoes with no open
                                                                    packet
-C2     serious   The AXI slave accepts requests for up to six      The slave stops at the first      test=reset_axi (each request
-                 clk cycles after the clk side is in reset, and    aclk edge of a reset, from        kind over a sweep of reset
-                 a table request open when the reset starts        rst_n's own sample, and answers   starts, and requests at the
-                 never completes, so the controller waits for a    every open request at once. A     ready gate with rst_n first
-                 response for good.                                latch on rst_n, open while aclk   low between aclk edges)
-                                                                   is high, takes the readies down
-                                                                   before an aclk edge at which
-                                                                   the clk logic is in reset.
+C2     serious   The AXI slave accepts requests for up to six      The core reset register takes a   test=reset_axi (each request
+                 clk cycles after the clk side is in reset, and    reset only at an aclk edge, at    kind over a sweep of reset
+                 a table request open when the reset starts        which the slave samples rst_n     starts, and requests at the
+                 never completes, so the controller waits for a    itself, stops and answers every   first aclk edge of a reset with
+                 response for good.                                open request. The clk side        rst_n first low between aclk
+                                                                   enters reset one clk edge later.  edges)
 =====  ========  ================================================  ================================  ===============================
 
 Noted without a fix: corrected values saturate at 4,095.94 by the fixed format, so a bin with more

@@ -256,13 +256,14 @@ aclk_phase must keep toggling while rst_n is low. Reset does not clear the SRAMs
 table must be loaded after power-up. The ports during and just after reset are listed in the
 interface specification, Reset.
 
-The AXI slave accepts no request after the clk edge at which the reset is first sampled, and it
-answers at once every request that is still open (interface specification, Requests during a
-reset). A request held through the reset is accepted at the fourth aclk edge after the edge that
-first samples rst_n high, seven or eight clk cycles after it (interface specification, Reset). The
-AXI controller should keep bready and rready high for an instance while it is reset, since a
-response that is still pending when the aclk reset acts, five or six clk cycles after the reset is
-first sampled, is withdrawn.
+The block takes a reset at the first aclk edge at or after the clk edge that first samples rst_n
+low, so the clk logic enters reset one clk cycle after an aclk edge. The AXI slave samples rst_n
+at that aclk edge itself, accepts no request after it, and answers there every request that is
+still open (interface specification, Requests during a reset). A request held through the reset is
+accepted at the fourth aclk edge after the edge that first samples rst_n high, seven or eight clk
+cycles after it (interface specification, Reset). The AXI controller should keep bready and rready
+high for an instance while it is reset, since a response that is still pending when the aclk reset
+acts, six clk cycles after the aclk edge that takes the reset, is withdrawn.
 
 A reset loses every point, word and credit held in the instance, including other instances'
 traffic in its hops. After each reset the instance sends one reset word (32'hC000_0000) east

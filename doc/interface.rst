@@ -68,13 +68,13 @@ every pipeline and handshake flop, which all clear in one edge of an active rese
 clear the SRAMs, so the kernel table must be loaded after power-up.
 
 Below, L is the clk edge at which rst_n is first sampled low and E the edge at which it is first
-sampled high again. The clk logic is in reset from edge L+1 to edge E, so it still acts on what it
-samples at L. The AXI slave accepts no request at any edge from L+1 until its own reset ends,
-whatever the phase of aclk. When L is an aclk edge, the slave samples rst_n there itself and stops,
-and a request can still be accepted at L. When L falls between aclk edges, rst_n falls in a clk
-cycle in which aclk is high, and a latch that passes rst_n in that cycle takes the ready outputs
-down before the aclk edge L+1, so the last request is accepted at L-1. Every request that is still
-open at the first aclk edge at or after L is answered at that edge (Requests during a reset).
+sampled high again. R is the first aclk edge at or after L: L itself when L is an aclk edge, and L+1
+when L lies between aclk edges. The core reset register takes a reset only at an aclk edge, so the
+clk logic is in reset from edge R+1 to edge E and still acts on what it samples up to edge R. At R
+the AXI slave samples rst_n itself and stops, so a request can still be accepted at R and none is
+accepted at any later edge until the slave's own reset ends: no request is accepted at an edge at
+which the clk logic behind the slave is in reset, whatever the phase of aclk. Every request that is
+still open at R is answered at R (Requests during a reset).
 
 A value given below from edge X is the one that the port holds after that edge, so a transfer at
 edge X itself still sees the value from before it.
@@ -82,8 +82,8 @@ edge X itself still sees the value from before it.
 ================  ==============================================================================
 Port              Around a reset
 ================  ==============================================================================
-hist_out_valid    low from edge L+1, so a beat sampled at L is still forwarded. Beats sampled
-                  from L+1 to E are neither forwarded nor stored.
+hist_out_valid    low from edge R+1, so a beat sampled at R or before is still forwarded. Beats
+                  sampled from R+1 to E are neither forwarded nor stored.
 hist_in_*         after reset the receiver waits for a cycle with hist_in_valid low, sampled at
                   E+1 or later. An idle cycle sampled at E does not count. Beats before the idle
                   cycle belong to a point whose start was not seen. They are dropped and set
@@ -91,19 +91,17 @@ hist_in_*         after reset the receiver waits for a cycle with hist_in_valid 
                   header follows the idle cycle, at E+2 at the earliest, is handled normally.
 res_in_ready      low from edge L, so the last word is taken at L and none from L+1. High again
                   from edge E+1, so the first word after reset is taken at E+2.
-res_out_valid     low from edge L+1, so the last word is handed over at L+1. High again from
+res_out_valid     low from edge R+1, so the last word is handed over at R+1. High again from
                   edge E+1, which loads the reset word (Result chain). Pending credits and
                   results are lost.
-s_axi_*ready      awready, wready and arready are low at every aclk edge from L+1. They fall at
-                  edge L when L is an aclk edge, and as soon as rst_n falls when L lies between
-                  aclk edges. They rise again at edge E+5 when E lies between aclk edges and at
-                  E+6 when E is an aclk edge (awready and wready only while both write valids
-                  are high), so a request held through the reset is accepted at E+7 or E+8.
-s_axi_*valid      a request still open at the first aclk edge at or after L is answered at that
-                  edge (Requests during a reset). A bvalid or rvalid that the master has not
-                  taken is withdrawn when the aclk reset acts, at edge L+5 when L lies between
-                  aclk edges and at L+6 when L is an aclk edge, as AXI requires of a slave in
-                  reset.
+s_axi_*ready      awready, wready and arready fall at edge R and are low at every later aclk
+                  edge until the reset ends. They rise again at edge E+5 when E lies between
+                  aclk edges and at E+6 when E is an aclk edge (awready and wready only while
+                  both write valids are high), so a request held through the reset is accepted
+                  at E+7 or E+8.
+s_axi_*valid      a request still open at R is answered at R (Requests during a reset). A
+                  bvalid or rvalid that the master has not taken is withdrawn when the aclk
+                  reset acts, at edge R+6, as AXI requires of a slave in reset.
 scan_out          tied low before scan insertion.
 ================  ==============================================================================
 
@@ -304,9 +302,9 @@ either the old or the new word, never a mix.
 Requests during a reset
 -----------------------
 
-The slave accepts no request at any edge from L+1 until its reset ends (Reset). Every request
-that it has accepted and not yet answered at the first aclk edge at or after L is answered at that
-edge with OKAY. When L is an aclk edge, this includes a request accepted at L.
+The slave accepts no request at any edge after R until its reset ends (Reset). Every request that
+it has accepted and not yet answered at R is answered at that edge with OKAY, a request accepted at
+R included.
 
 ==========================================  =================================================
 Request open at that edge                   Outcome
@@ -315,14 +313,13 @@ register write                              answered. The register is written, a
                                             again by the reset.
 register read                               answered with the register's value
 kernel write (high half)                    answered. The table word is the new one if the
-                                            port wrote it by edge L, else the old one, never
+                                            port wrote it by edge R, else the old one, never
                                             a mix.
-kernel read                                 answered with its word when L is an aclk edge
-                                            and the port returned the word by edge L-1, else
-                                            with zero
+kernel read                                 answered with its word when the port returned
+                                            the word by edge R-1, else with zero
 ==========================================  =================================================
 
-A response that the master has not taken when the aclk reset acts (L+5 or L+6, Reset) is
+A response that the master has not taken when the aclk reset acts (R+6, Reset) is
 withdrawn. Every response is offered at one aclk edge or more before that, so a master that holds
 bready and rready high during an instance's reset takes each one.
 

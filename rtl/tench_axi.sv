@@ -2,9 +2,9 @@
 // one read at a time. Register accesses answer at once. A table access is passed to the clk-side
 // port as a toggle request whose fields stay in aclk flops until the acknowledge toggle returns,
 // and only then is the response given. aclk is clk / 2 and synchronous, and we time the paths
-// between the domains instead of synchronizing them. The slave accepts nothing at an aclk edge at
-// which the clk logic is in reset, and from the first aclk edge of a reset it answers every request
-// that is still open at once, because the clk side that would finish it is in reset.
+// between the domains instead of synchronizing them. At the first aclk edge of a reset, the edge at
+// which the core reset register takes it, the slave stops accepting and answers every request that is
+// still open, because the clk side that would finish it is in reset from the next clk edge.
 module tench_axi #(
   parameter int NTAPS = 8
 ) (
@@ -13,7 +13,6 @@ module tench_axi #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        rst,
-  input  logic        ready_open,
 
   input  logic [11:0] s_axi_awaddr,
   input  logic        s_axi_awvalid,
@@ -77,8 +76,9 @@ module tench_axi #(
   assign s_axi_rresp = 2'b00;
 
   // Reset stop
-  // rst_n is sampled here directly, so the slave stops at the first aclk edge of a reset and not when
-  // arst arrives, four to six clk cycles later. rst and arst keep it stopped until arst ends.
+  // rst_n is sampled here directly, so the slave stops at the first aclk edge of a reset, with the core
+  // reset register, and not when arst arrives four clk cycles later. rst and arst keep it stopped until
+  // arst ends.
   logic stop;
 
   assign stop = ~rst_n | rst | arst;
@@ -109,18 +109,14 @@ module tench_axi #(
   logic       write_stage;
   logic       write_commit;
 
-  // Ready gate
-  // ready_open is rst_n held by a latch through the second clk cycle of each aclk period. A reset that
-  // begins in the first cycle takes the readies down before the next aclk edge, the edge at which the clk
-  // logic enters reset. Every handshake below uses the gated readies that the master sees.
-  assign s_axi_awready = write_ready & ready_open;
-  assign s_axi_wready = write_ready & ready_open;
-
-  assign write_fire = s_axi_awready & s_axi_awvalid & s_axi_wvalid;
+  assign write_fire = write_ready & s_axi_awvalid & s_axi_wvalid;
   assign write_register = write_fire & (s_axi_awaddr[11:6] == 6'd0);
   assign write_index = s_axi_awaddr[5:2];
   assign write_stage = write_fire & (s_axi_awaddr[11:10] == 2'b01) & ~s_axi_awaddr[2];
   assign write_commit = write_fire & (s_axi_awaddr[11:10] == 2'b01) & s_axi_awaddr[2];
+
+  assign s_axi_awready = write_ready;
+  assign s_axi_wready = write_ready;
 
   // Configuration registers
   always_ff @(posedge aclk) begin
@@ -205,9 +201,6 @@ module tench_axi #(
   logic read_fire;
   logic read_table;
 
-  logic read_ready;
-
-  assign s_axi_arready = read_ready & ready_open;
   assign read_fire = s_axi_arready & s_axi_arvalid;
   assign read_table = (s_axi_araddr[11:10] == 2'b01);
 
@@ -259,12 +252,12 @@ module tench_axi #(
 
   always_ff @(posedge aclk) begin
     if (arst) begin
-      read_ready <= 1'b0;
+      s_axi_arready <= 1'b0;
       s_axi_rvalid <= 1'b0;
       s_axi_rdata <= 32'd0;
       read_wait <= 1'b0;
     end else begin
-      read_ready <= ~stop & ~rvalid_next & ~read_wait_next;
+      s_axi_arready <= ~stop & ~rvalid_next & ~read_wait_next;
       s_axi_rvalid <= rvalid_next;
       read_wait <= read_wait_next;
       if (read_fire && !read_table) begin

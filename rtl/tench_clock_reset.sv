@@ -1,4 +1,4 @@
-// Clock divider, test clock select, reset registers and the AXI ready gate.
+// Clock divider, test clock select and reset registers.
 // The divider flop copies the chip's aclk_phase on every clk edge and has no reset, so aclk runs
 // through reset and stays in phase with the chip's AXI controller. In test mode the aclk tree
 // takes clk instead, so every flop shifts at the scan clock.
@@ -9,8 +9,7 @@ module tench_clock_reset (
   input  logic scan_mode,
   output logic aclk,
   output logic rst,
-  output logic arst,
-  output logic ready_open
+  output logic arst
 );
 
   // Divider
@@ -30,8 +29,13 @@ module tench_clock_reset (
   );
 
   // Core reset register
+  // A reset is taken only at a clk edge at which aclk rises, where the AXI slave samples rst_n itself
+  // and stops. aclk_phase is high in the clk cycle before each such edge (interface, Clocks). The clk
+  // logic then enters reset one clk edge after an aclk edge, so the slave accepts no request at an
+  // edge at which the clk logic behind it is in reset, whatever the aclk phase at which rst_n falls.
+  // The end of a reset is taken at any edge.
   always_ff @(posedge clk) begin
-    rst <= ~rst_n;
+    rst <= ~rst_n & (rst | aclk_phase);
   end
 
   // AXI reset, two aclk registers behind the core one
@@ -41,18 +45,5 @@ module tench_clock_reset (
     arst_stage <= rst;
     arst <= arst_stage;
   end
-
-  // AXI ready gate
-  // rst_n through a latch that is open while aclk is high, in the first clk cycle of each aclk period,
-  // and closed in the second. A reset that begins in the first cycle takes the slave's readies down
-  // before the next aclk edge, the edge at which the clk logic enters reset. One that begins in the
-  // second cycle meets the next aclk edge before the clk logic is in reset; the slave's own sample of
-  // rst_n stops it there, and the closed latch keeps the readies steady until then. A kit cell, so that
-  // every simulator lets the aclk flops take its value from before a shared edge.
-  DHLx1_ASAP7_75t_L u_ready_latch (
-    .CLK(aclk),
-    .D(rst_n),
-    .Q(ready_open)
-  );
 
 endmodule

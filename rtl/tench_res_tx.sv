@@ -53,8 +53,9 @@ module tench_res_tx (
 
   assign in_count_next = in_count + 2'(in_push) - 2'(in_pop);
 
-  // rst acts one edge after rst_n is sampled low, so the ready flop takes rst_n itself and no word
-  // is taken at the edge at which the skid is cleared.
+  // rst acts one or two edges after rst_n is first sampled low (at the edge after the first aclk edge
+  // of the reset), so the ready flop takes rst_n itself and no word is taken at the edge at which the
+  // skid is cleared.
   always_ff @(posedge clk) begin
     if (rst) begin
       in_write_ptr <= 1'b0;

@@ -55,7 +55,6 @@ module tench_rld #(
   logic aclk;
   logic rst;
   logic arst;
-  logic ready_open;
 
   tench_clock_reset u_clock_reset (
     .clk(clk),
@@ -64,8 +63,7 @@ module tench_rld #(
     .scan_mode(scan_mode),
     .aclk(aclk),
     .rst(rst),
-    .arst(arst),
-    .ready_open(ready_open)
+    .arst(arst)
   );
 
   // Configuration from the register file
@@ -319,7 +317,6 @@ module tench_rld #(
     .clk(clk),
     .rst_n(rst_n),
     .rst(rst),
-    .ready_open(ready_open),
     .s_axi_awaddr(s_axi_awaddr),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),

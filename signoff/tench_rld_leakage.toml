@@ -66,11 +66,6 @@ names = ["s_axi_bresp", "s_axi_rresp"]
 reason = "every AXI response is OKAY (interface, AXI4-Lite registers)"
 
 [[allow]]
-what = "latch"
-names = ["u_clock_reset.u_ready_latch"]
-reason = "the AXI ready gate passes rst_n in the first clk cycle of each aclk period and holds it through the second, so that no request is accepted at an aclk edge at which the clk logic is in reset (interface, Reset)"
-
-[[allow]]
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb"]
 reason = "byte strobes and address bits 1:0 are ignored, since every register is a whole word (interface, AXI4-Lite registers)"

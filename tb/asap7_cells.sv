@@ -38,18 +38,3 @@ module AO22x2_ASAP7_75t_L (
   assign Y = (A1 & A2) | (B1 & B2);
 
 endmodule
-
-module DHLx1_ASAP7_75t_L (
-  input  logic CLK,
-  input  logic D,
-  output logic Q
-);
-
-  // A nonblocking assignment, so that a flip-flop on the edge at which the latch opens takes its old value
-  always_latch begin
-    if (CLK) begin
-      Q <= D;
-    end
-  end
-
-endmodule

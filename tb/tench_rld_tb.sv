@@ -275,7 +275,8 @@ module tench_rld_tb;
     return word;
   endfunction
 
-  // Reset as the block sees it, updated at every clk edge by the checkers' process
+  // Reset as the block sees it, updated at every clk edge by the checkers' process. units_reset is
+  // set at the edges at which the clk logic acts in reset.
 
   bit rstn_last = 1'b1;
   bit units_reset;
@@ -304,6 +305,7 @@ module tench_rld_tb;
   // Result chain
   logic [31:0] upstream_queue[$];
   int          upstream_words = 0;
+  int          upstream_taken_edge = -1;
 
   typedef struct packed {
     logic [4:0][31:0] words;
@@ -366,19 +368,29 @@ module tench_rld_tb;
   int          read_responses = 0;
 
   // Edges of the last reset. L is the edge that first samples rst_n low and E the one that first
-  // samples it high again. The slave takes its last request at last_accept_edge, the last aclk edge
-  // at or before L, because the clk logic is in reset from L + 1. It stops at stop_edge, the first
-  // aclk edge at or after L, and takes its first request at open_edge, the first aclk edge at or
-  // after E + 7.
+  // samples it high again. The stop edge R is the first aclk edge at or after L. The slave takes its
+  // last request at R and its first at the open edge, the first aclk edge at or after E+7. The clk
+  // logic is in reset from R+1 to E.
   int          reset_low_edge = -1;
   int          reset_high_edge = -1;
   bit          reset_low_aclk = 1'b0;
-  int          reset_last_accept_edge = -1;
   int          reset_stop_edge = -1;
   int          reset_open_edge = -1;
   bit          reset_low_judged = 1'b0;
   bit          reset_high_judged = 1'b0;
   bit          reset_edge_offered = 1'b0;
+
+  // Chain ports just after R and R+1
+  bit          stop_hist_forward = 1'b0;
+  logic        stop_hist_valid = 1'b0;
+  logic        stop_res_valid = 1'b0;
+  int          stop_res_words = 0;
+  logic        entry_hist_valid = 1'b0;
+  logic        entry_res_valid = 1'b0;
+
+  // Responses withdrawn by the aclk reset
+  int          responses_withdrawn = 0;
+  int          withdraw_edge = -1;
 
   int axi_response_delay = 0;
   int write_first_edge = 0;
@@ -679,8 +691,10 @@ module tench_rld_tb;
 
   always @(posedge clk) begin
     edge_now = cycle + 1;
-    units_reset = !rstn_last;
     track_reset_edges();
+    units_reset = reset_stop_edge >= 0 && edge_now > reset_stop_edge
+                  && (reset_high_edge < 0 || edge_now <= reset_high_edge);
+    note_stop_ports();
     if (reset_acted) begin
       check_hist_out();
       check_res_in();
@@ -704,12 +718,12 @@ module tench_rld_tb;
 
   // Only a reset that follows a completed one is judged from its first edge, so that a netlist
   // from a random start is not judged before reset has acted. The AXI edges are judged only on the
-  // chip's aclk, not in test mode.
+  // chip's aclk, not in test mode. R follows aclk_phase even in test mode, as the core reset register
+  // does.
   task automatic track_reset_edges();
     if (!rst_n && rstn_last) begin
       reset_low_edge = edge_now;
       reset_low_aclk = aclk_phase;
-      reset_last_accept_edge = aclk_phase ? edge_now : edge_now - 1;
       reset_stop_edge = aclk_phase ? edge_now : edge_now + 1;
       reset_high_edge = -1;
       reset_open_edge = -1;
@@ -720,6 +734,22 @@ module tench_rld_tb;
       reset_high_edge = edge_now;
       reset_open_edge = aclk_phase ? edge_now + 8 : edge_now + 7;
       reset_high_judged = !axi_check_off && !scan_mode;
+    end
+  endtask
+
+  // hist_out_valid and res_out_valid just after R, where the clk logic still runs, and just after
+  // R+1, where it is in reset. stop_hist_forward says that the beat sampled at R is one to forward,
+  // and stop_res_words counts the upstream words that entered the hop by R-1 and are still in it.
+  task automatic note_stop_ports();
+    if (edge_now == reset_stop_edge + 1) begin
+      stop_hist_forward = reset_acted && hist_known && hist_valid_care && hist_expect_valid;
+      stop_hist_valid = seen_hist_out_valid;
+      stop_res_valid = seen_res_out_valid;
+      stop_res_words = upstream_queue.size() - (upstream_taken_edge == reset_stop_edge ? 1 : 0);
+    end
+    if (edge_now == reset_stop_edge + 2) begin
+      entry_hist_valid = seen_hist_out_valid;
+      entry_res_valid = seen_res_out_valid;
     end
   endtask
 
@@ -816,24 +846,27 @@ module tench_rld_tb;
       reset_edge_offered = res_in_valid;
       if (seen_res_in_ready !== 1'b0) begin
         if (res_in_valid) begin
-          fail($sformatf("res_in_ready high at L+1, so upstream word %08h is taken at the first reset edge",
+          fail($sformatf("res_in_ready high at L+1, so upstream word %08h is taken after rst_n is sampled low",
                          res_in_data));
         end else begin
           fail("res_in_ready high at L+1");
         end
       end
+      return;
     end
-    if (outputs_reset) begin
+    if (reset_low_edge >= 0 && edge_now > reset_low_edge
+        && (reset_high_edge < 0 || edge_now <= reset_high_edge + 1)) begin
       if (seen_res_in_ready !== 1'b0) begin
-        fail("res_in_ready high during reset");
+        fail($sformatf("res_in_ready high after edge L+%0d, before E+1", edge_now - 1 - reset_low_edge));
       end
       return;
     end
-    if (since_reset == 2 && seen_res_in_ready !== 1'b1) begin
-      fail("res_in_ready still low two cycles after reset");
+    if (edge_now == reset_high_edge + 2 && seen_res_in_ready !== 1'b1) begin
+      fail("res_in_ready still low after edge E+1");
     end
     if (res_in_valid && seen_res_in_ready) begin
       upstream_taken = 1'b1;
+      upstream_taken_edge = edge_now;
       upstream_queue.push_back(res_in_data);
       upstream_words++;
     end
@@ -1097,18 +1130,19 @@ module tench_rld_tb;
     end
   endtask
 
-  // After the last accept edge and until the open edge every ready is low, so nothing is accepted
-  // from L + 1 on, in either aclk phase. A request that waits at the open edge is taken there.
+  // The readies fall at R and stay low at every aclk edge until the open edge, so nothing is
+  // accepted after R in either aclk phase. A request that waits at the open edge is taken there.
   task automatic check_axi_reset();
     string where;
     string phase;
+    int after_stop;
     if (reset_low_edge < 0) begin
       return;
     end
+    after_stop = edge_now - reset_stop_edge;
     phase = reset_low_aclk ? "on" : "between";
-    where = $sformatf("L+%0d (L = %0d, %s aclk edges)", edge_now - reset_low_edge, reset_low_edge, phase);
-    if (reset_low_judged && edge_now > reset_last_accept_edge
-        && (reset_open_edge < 0 || edge_now < reset_open_edge)) begin
+    where = $sformatf("R+%0d (L = %0d, %s aclk edges)", after_stop, reset_low_edge, phase);
+    if (reset_low_judged && after_stop > 0 && (reset_open_edge < 0 || edge_now < reset_open_edge)) begin
       if ((s_axi_awvalid && seen_s_axi_awready) || (s_axi_wvalid && seen_s_axi_wready)) begin
         fail({"write accepted at ", where});
       end else if (seen_s_axi_awready || seen_s_axi_wready) begin
@@ -1118,6 +1152,36 @@ module tench_rld_tb;
         fail({"read accepted at ", where});
       end else if (seen_s_axi_arready) begin
         fail({"arready high at ", where});
+      end
+    end
+
+    // An untaken response stays up until the aclk reset withdraws it at R+6. Here the port shows the
+    // value from the aclk edge before, so R+6 is judged at R+8.
+    if (reset_low_judged && after_stop > 0 && (reset_open_edge < 0 || edge_now <= reset_open_edge)) begin
+      if (after_stop <= 6) begin
+        if (b_held && !seen_s_axi_bvalid) begin
+          fail($sformatf("untaken bvalid withdrawn at R+%0d, before the aclk reset at R+6", after_stop - 2));
+        end
+        if (r_held && !seen_s_axi_rvalid) begin
+          fail($sformatf("untaken rvalid withdrawn at R+%0d, before the aclk reset at R+6", after_stop - 2));
+        end
+      end else begin
+        if (seen_s_axi_bvalid || seen_s_axi_rvalid) begin
+          fail($sformatf("bvalid %0d, rvalid %0d after edge R+%0d, past the aclk reset at R+6", seen_s_axi_bvalid,
+                         seen_s_axi_rvalid, after_stop - 2));
+        end
+        if (b_held && !seen_s_axi_bvalid) begin
+          writes_open--;
+          responses_withdrawn++;
+          withdraw_edge = edge_now - 2;
+          b_held = 1'b0;
+        end
+        if (r_held && !seen_s_axi_rvalid) begin
+          reads_open--;
+          responses_withdrawn++;
+          withdraw_edge = edge_now - 2;
+          r_held = 1'b0;
+        end
       end
     end
     if (reset_high_judged && edge_now == reset_open_edge) begin
@@ -1711,17 +1775,18 @@ module tench_rld_tb;
   // One request, first valid at aclk edge present_edge and held until it is taken, against rst_n low
   // for 16 cycles from edge low_edge. The master drives at the slots like the one above, or with
   // raise_early its valid rises just after the aclk edge before present_edge. It keeps bready and
-  // rready high and returns once the reset is over and its request is answered.
+  // rready high and returns once the reset is over and its request is answered. With
+  // hold_response it keeps them low and returns once the reset is over, answered or not.
   task automatic request_across_reset(input bit write, input logic [11:0] address, input logic [31:0] data,
                                       input int present_edge, input int low_edge, output int accept_edge,
-                                      input bit raise_early = 1'b0);
+                                      input bit raise_early = 1'b0, input bit hold_response = 1'b0);
     int responses;
     bit taken;
     responses = write ? write_responses : read_responses;
     accept_edge = -1;
     taken = 1'b0;
-    s_axi_bready = 1'b1;
-    s_axi_rready = 1'b1;
+    s_axi_bready = !hold_response;
+    s_axi_rready = !hold_response;
     if (cycle + 1 >= present_edge || cycle + 1 >= low_edge) begin
       fail("bench placed a request or a reset in the past");
     end
@@ -1759,7 +1824,7 @@ module tench_rld_tb;
         if (taken) accept_edge = cycle + 1;
       end
       if (cycle > low_edge + RESET_CYCLES + 12 && accept_edge >= 0 && !taken
-          && (write ? write_responses : read_responses) != responses) begin
+          && (hold_response || (write ? write_responses : read_responses) != responses)) begin
         break;
       end
       if (cycle > low_edge + RESET_CYCLES + 200) begin
@@ -1775,6 +1840,8 @@ module tench_rld_tb;
       end
       @(negedge clk);
     end
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
   endtask
 
   // STATUS.idle counts a pending reset word, so once it reads 1 the reset word has left
@@ -1866,7 +1933,7 @@ module tench_rld_tb;
     end
 
     // A fresh upstream word in every cycle meets the reset edge in both aclk phases. res_in_ready
-    // must be low from L on, so that no word is taken at L + 1.
+    // must be low from L on, so that no word is taken at L+1, and the hop hands a word east at R+1.
     upstream_percent = 100;
     for (int i = 0; i < 4; i++) begin
       wait_cycles(24 + i);
@@ -1874,6 +1941,8 @@ module tench_rld_tb;
       if (!reset_edge_offered) begin
         fail("bench offered no upstream word at L+1");
       end
+      expect_stop_ports(1'b0, $sformatf("upstream words through a reset with L %s aclk edges",
+                                        reset_low_aclk ? string'("on") : string'("between")));
     end
     upstream_percent = 0;
 
@@ -1924,19 +1993,26 @@ module tench_rld_tb;
     string pattern;
     bit ok;
 
-    // Requests at the ready gate, four of each kind with L between aclk edges and one with L on an
-    // aclk edge. They come first, so that a ready left open at L+1 fails here rather than in the
-    // sweeps below.
+    // Requests at the stop edge R, four of each kind with L between aclk edges and one with L on an
+    // aclk edge. They come first, so that a reset of the clk logic at R fails here rather than in
+    // the sweeps below.
     pattern = "";
     for (int trial = 0; trial < 4; trial++) begin
-      request_at_ready_gate(1'b1, 1'b0, trial, pattern);
-      request_at_ready_gate(1'b0, 1'b0, trial, pattern);
+      request_at_stop_edge(1'b1, 1'b0, trial, pattern);
+      request_at_stop_edge(1'b0, 1'b0, trial, pattern);
     end
-    $display("reset_axi: writes from L-1 and reads from L+1, L between aclk edges, accepted at:%s", pattern);
+    $display("reset_axi: writes from L-1 and reads from L+1, L between aclk edges (R = L+1), accepted at:%s",
+             pattern);
     pattern = "";
-    request_at_ready_gate(1'b1, 1'b1, 0, pattern);
-    request_at_ready_gate(1'b0, 1'b1, 0, pattern);
-    $display("reset_axi: a write from L-2 and a read from L, L on an aclk edge, accepted at:%s", pattern);
+    request_at_stop_edge(1'b1, 1'b1, 0, pattern);
+    request_at_stop_edge(1'b0, 1'b1, 0, pattern);
+    $display("reset_axi: a write from L-2 and a read from L, L on an aclk edge (R = L), accepted at:%s", pattern);
+
+    // Responses left untaken through a reset
+    for (int kind = 0; kind < 4; kind++) begin
+      response_through_reset(kind < 2, kind % 2 == 1);
+    end
+    $display("reset_axi: %0d untaken responses withdrawn at R+6", responses_withdrawn);
 
     // Length of one write as seen on the port, valid to response
     reg_write(REG_KERNEL + 12'(8 * 3 + 4), kernel_table[3][63:32]);
@@ -2113,14 +2189,14 @@ module tench_rld_tb;
 
       expect_answered(write, write_base, read_base, what);
 
-      // A cut request was accepted by the last accept edge and not answered by the stop edge. It
-      // must be answered at the stop edge, so its response is taken one aclk cycle later.
+      // A cut request was accepted by R and not answered before it. It must be answered at R, so its
+      // response is taken one aclk cycle later.
       answered = write ? write_responses != write_base[1] : read_responses != read_base[1];
       response = write ? b_edge : r_edge;
-      taken_before = accept >= 0 && accept <= reset_last_accept_edge;
+      taken_before = accept >= 0 && accept <= reset_stop_edge;
       early = answered && response <= reset_stop_edge;
       cut = taken_before && !early;
-      stray = accept > reset_last_accept_edge && accept < reset_open_edge;
+      stray = accept > reset_stop_edge && accept < reset_open_edge;
       if (cut && answered && response != reset_stop_edge + 2) begin
         fail($sformatf("%s: response taken at %s, not at %s", what, from_low(response, present + lead),
                        from_low(reset_stop_edge + 2, present + lead)));
@@ -2159,21 +2235,50 @@ module tench_rld_tb;
     $display("reset_axi: %s presented from L-9 to L+4, accepted at:%s", name, pattern);
   endtask
 
-  // A THRESHOLD write or a STATUS read that meets the slave's ready at the aclk edge after L, which
-  // the ready gate must close. With L between aclk edges the write is first valid at L-1, so the
-  // slave raises its readies at L-1, and the read is first valid at L+1 with arready up since L-1.
-  // Neither may be taken at L+1; each waits through the reset and is taken at E+7. With L on an
-  // aclk edge both are taken at L and answered at L+2, before the aclk reset withdraws responses.
-  task automatic request_at_ready_gate(input bit write, input bit on_edge, input int trial, inout string pattern);
+  // The chain ports show the clk logic running at R and in reset from R+1: a beat to forward that
+  // is sampled at R leaves on hist_out, a word that upstream handed over by R-1 is handed over east
+  // at R+1, and both valids are low after R+1
+  task automatic expect_stop_ports(input bit hist, input string what);
+    if (hist) begin
+      if (!stop_hist_forward) begin
+        fail($sformatf("%s: bench sampled no beat to forward at R", what));
+      end else if (stop_hist_valid !== 1'b1) begin
+        fail($sformatf("%s: hist_out_valid low after R, so the clk logic was in reset at R", what));
+      end
+      if (entry_hist_valid !== 1'b0) begin
+        fail($sformatf("%s: hist_out_valid high after R+1, so the clk logic was not in reset at R+1", what));
+      end
+    end
+    if (stop_res_words == 0) begin
+      fail($sformatf("%s: bench left no upstream word in the hop at R", what));
+    end else if (stop_res_valid !== 1'b1) begin
+      fail($sformatf("%s: res_out_valid low after R with %0d upstream words in the hop, so the clk logic %s",
+                     what, stop_res_words, "was in reset at R"));
+    end
+    if (entry_res_valid !== 1'b0) begin
+      fail($sformatf("%s: res_out_valid high after R+1, so the clk logic was not in reset at R+1", what));
+    end
+  endtask
+
+  // A THRESHOLD write or a STATUS read that meets the slave's ready at R. With L between aclk edges
+  // the write is first valid at L-1, so the slave raises its readies there, and the read is first
+  // valid at R = L+1 with arready up since L-1. With L on an aclk edge they are first valid at L-2
+  // and at R = L. Each is taken at R and answered there. A request not yet offered at R would wait
+  // for the open edge. A point of another instance and a word from upstream in every cycle run
+  // through the reset, so that the chain ports show where the clk logic entered reset.
+  task automatic request_at_stop_edge(input bit write, input bit on_edge, input int trial, inout string pattern);
     logic [11:0] address;
     logic [31:0] data;
     int write_base[2];
     int read_base[2];
     int low;
+    int stop;
+    int opened;
     int present;
     int accept;
     int expected;
     int response;
+    int send;
     bit answered;
     bit raise_early;
     string name;
@@ -2185,17 +2290,31 @@ module tench_rld_tb;
     raise_early = trial % 2 == 1;
     write_base = '{write_accepts, write_responses};
     read_base = '{read_accepts, read_responses};
+    upstream_percent = 100;
+    wait_cycles(8);
     axi_slot();
     low = on_edge ? cycle + 13 : cycle + 14;
+    stop = on_edge ? low : low + 1;
+    opened = low + RESET_CYCLES + (on_edge ? 8 : 7);
     present = write ? (on_edge ? low - 2 : low - 1) : (on_edge ? low : low + 1);
-    expected = on_edge ? low : low + RESET_CYCLES + 7;
+
+    // A write's readies rise one aclk cycle after its valids
+    expected = present <= stop - (write ? 2 : 0) ? stop : opened;
+    queue_idle_until(low - 8);
+    send_other_instance(random_below(case_points), other_destination());
+    send = send_count - 1;
     request_across_reset(write, address, data, present, low, accept, raise_early);
+    upstream_percent = 0;
     what = $sformatf("%s %0d, first valid at %s with L %s", name, trial, from_low(present, low),
                      on_edge ? string'("on an aclk edge") : string'("between aclk edges"));
+    if (send_header_edge[send] != low - 8) begin
+      fail($sformatf("%s: bench placed the passing point's header at %s, not at L-8", what,
+                     from_low(send_header_edge[send], low)));
+    end
 
-    // The handshake at L+1 first, then the accept edge, then one response for the one accept
-    if (!on_edge && accept == low + 1) begin
-      fail($sformatf("%s: %s accepted at L+1", what, write ? string'("write") : string'("read")));
+    // The accept edge, then one response for the one accept, given at R when taken at R
+    if (accept > stop && accept < opened) begin
+      fail($sformatf("%s: accepted at %s, after R and before the reset ends", what, from_low(accept, low)));
     end else if (accept != expected) begin
       fail($sformatf("%s: accepted at %s (E+%0d), expected %s", what, from_low(accept, low),
                      accept - low - RESET_CYCLES, from_low(expected, low)));
@@ -2203,14 +2322,58 @@ module tench_rld_tb;
     expect_answered(write, write_base, read_base, what);
     answered = write ? write_responses != write_base[1] : read_responses != read_base[1];
     response = write ? b_edge : r_edge;
-    if (on_edge && answered && response != low + 2) begin
-      fail($sformatf("%s: response taken at %s, expected L+2", what, from_low(response, low)));
+    if (accept == stop && answered && response != stop + 2) begin
+      fail($sformatf("%s: response taken at %s, expected R+2 = %s", what, from_low(response, low),
+                     from_low(stop + 2, low)));
     end
+    expect_stop_ports(1'b1, what);
+    wait_upstream_drained();
+    wait_hist_drained();
     if (write) begin
-      expect_reg(REG_THRESHOLD, on_edge ? 32'd0 : data, 32'hFFFF, {what, ", THRESHOLD after the reset"});
+      expect_reg(REG_THRESHOLD, accept <= stop ? 32'd0 : data, 32'hFFFF, {what, ", THRESHOLD after the reset"});
     end
     expect_reset_word(what);
     pattern = {pattern, " ", from_low(accept, low)};
+  endtask
+
+  // A THRESHOLD write or a STATUS read taken at R whose response the master leaves untaken. The
+  // response is given at R, stays up at R+2 and R+4 and is withdrawn at R+6.
+  task automatic response_through_reset(input bit write, input bit on_edge);
+    int responses;
+    int withdrawn;
+    int low;
+    int stop;
+    int present;
+    int accept;
+    string what;
+
+    responses = write ? write_responses : read_responses;
+    withdrawn = responses_withdrawn;
+    axi_slot();
+    low = on_edge ? cycle + 13 : cycle + 14;
+    stop = on_edge ? low : low + 1;
+    present = write ? stop - 2 : stop;
+    request_across_reset(write, write ? REG_THRESHOLD : REG_STATUS, 32'h0000_3000, present, low, accept, 1'b0,
+                         1'b1);
+    what = $sformatf("%s with its response left untaken, L %s", write ? string'("THRESHOLD write") :
+                     string'("STATUS read"), on_edge ? string'("on an aclk edge") : string'("between aclk edges"));
+    if (accept != stop) begin
+      fail($sformatf("%s: accepted at %s, expected R = %s", what, from_low(accept, low), from_low(stop, low)));
+    end
+    if ((write ? write_responses : read_responses) != responses) begin
+      fail($sformatf("%s: response taken with the ready low", what));
+    end
+    if (responses_withdrawn - withdrawn != 1) begin
+      fail($sformatf("%s: %0d responses withdrawn by the aclk reset, expected 1", what,
+                     responses_withdrawn - withdrawn));
+    end else if (withdraw_edge != stop + 6) begin
+      fail($sformatf("%s: response withdrawn at %s, expected R+6 = %s", what, from_low(withdraw_edge, low),
+                     from_low(stop + 6, low)));
+    end
+    if (write) begin
+      expect_reg(REG_THRESHOLD, 32'd0, 32'hFFFF, {what, ", THRESHOLD after the reset"});
+    end
+    expect_reset_word(what);
   endtask
 
   // Continuous reads of CONFIG, counting the responses. The AXI checker stays off until the next

@@ -44,24 +44,9 @@ suppress_message STA 1212
 proc ps {seconds} { sta::time_sta_ui $seconds }
 
 # Setup paths that the guard judges
-# The AXI ready latch takes rst_n half a clk cycle after it opens, so its D pin borrows and the timer
-# gives it a slack of exactly zero. The paths from its Q start from the borrowed time and are judged
-# as every other, so a latch D pin at zero slack is left out. Below zero it counts.
-proc borrowing {path} {
-  set pin [get_property $path endpoint]
-  return [expr {[string match {D[HL]Lx*} [get_property [get_cells -of_objects $pin] ref_name]]
-    && [get_property $path slack] == 0.0}]
-}
-
 proc setup_paths {slack_max {count 1000000}} {
-  set paths {}
-  foreach path [find_timing_paths -path_delay max -slack_max $slack_max -group_path_count $count \
-      -endpoint_path_count 1 -sort_by_slack] {
-    if {![borrowing $path]} {
-      lappend paths $path
-    }
-  }
-  return $paths
+  find_timing_paths -path_delay max -slack_max $slack_max -group_path_count $count \
+    -endpoint_path_count 1 -sort_by_slack
 }
 
 proc setup_wns {} {

@@ -147,8 +147,8 @@ close $stream
 # Hold leftovers
 # repair_timing can stop short of its margin (RSZ-0064), and it does not see shift mode. Each pin
 # below the margin in either mode gets delay buffers in front of it, where setup cannot
-# suffer: the ready latch's D, which borrows, a scan input, whose setup is timed over the shift
-# period, or a D pin with 300 ps of setup slack at FF.
+# suffer: a scan input, whose setup is timed over the shift period, or a D pin with 300 ps of setup
+# slack at FF.
 set leftovers {}
 foreach path [find_timing_paths -path_delay min -slack_max $hold_margin_ps -group_path_count 1000 \
     -endpoint_path_count 1] {
@@ -169,14 +169,12 @@ foreach entry $leftovers {
   set pin [get_pins $name]
   set cell [get_cells -of_objects $pin]
   set setup [get_property $pin slack_max]
-  if {![string match {D[HL]Lx*} [get_property $cell ref_name]] && [get_property $pin lib_pin_name] ne "SI"
-      && !($setup ne "" && $setup >= 300)} {
+  if {[get_property $pin lib_pin_name] ne "SI" && !($setup ne "" && $setup >= 300)} {
     puts $handle [format "left below the margin: %s %.1f ps (%s), setup %s ps at FF" $name $slack $mode $setup]
     continue
   }
-  # At the latch sign-off read 3.8 ps less hold than this session (run 30), so it gets 4 ps more. A
-  # shift-mode pin is judged on its func slack plus what it lacked in shift mode.
-  set target [expr {$hold_margin_ps + ([string match {D[HL]Lx*} [get_property $cell ref_name]] ? 4 : 0)}]
+  # A shift-mode pin is judged on its func slack plus what it lacked in shift mode.
+  set target $hold_margin_ps
   # A pin with no hold check in func mode gets one BUFx2 for every 8 ps it lacks.
   set offset [expr {$mode eq "shift" ? [get_property $pin slack_min] - $slack : 0}]
   set count 0
