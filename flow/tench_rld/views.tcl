@@ -134,6 +134,22 @@ foreach port [get_ports s_axi_*] {
   }
 }
 
+# Other inputs into aclk registers
+# The slave samples rst_n itself, so rst_n reaches aclk registers as well as clk ones, and the model's
+# arcs for it cover only the clk ones. Such an input is timed here like the AXI inputs, and its arcs
+# replace the model's. Its budget is on clk, so the zero delay replaces the budget here. The scan ports
+# keep the model's arcs.
+set aclk_data_pins [all_registers -clock aclk -data_pins]
+set replaced_inputs {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name eq "clk" || [string match s_axi_* $name] || [string match scan_* $name]} continue
+  if {[llength [find_timing_paths -from $port -to $aclk_data_pins -path_delay max -group_path_count 1]]} {
+    lappend replaced_inputs $port
+  }
+}
+set replaced_names [lmap port $replaced_inputs {get_full_name $port}]
+
 # Inputs
 # A zero delay from an ideal clk edge is added beside each budget, which sdc.tcl does not let us
 # replace. Every capture edge reached from clk lies one clk period later, so the setup requirement
@@ -150,6 +166,10 @@ foreach port $axi_inputs {
 foreach port $timed_inputs {
   set_input_delay -add_delay 0 -clock clk $port
 }
+foreach port $replaced_inputs {
+  set_input_delay 0 -clock clk $port
+}
+set timed_inputs [concat $timed_inputs $replaced_inputs]
 sta::find_requireds
 set arcs {}
 foreach port $timed_inputs {
@@ -291,6 +311,12 @@ foreach line [split $text "\n"] {
       set text_group [join $group "\n"]
       set group {}
       regexp {timing_type : (\w+);} $text_group -> type
+      if {$pin in $replaced_names} {
+        if {$type ni {setup_rising hold_rising}} {
+          error "views: $pin has a $type arc in $lib_file, which the timing above does not replace"
+        }
+        continue
+      }
       if {[dict exists $arcs $pin $type]} {
         error "views: $pin already has a $type arc in $lib_file"
       }
