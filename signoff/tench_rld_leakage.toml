@@ -112,11 +112,11 @@ max = 0
 figure = "nets_rerouted"
 max = 0
 
-# Every cell that flow/tench_rld/eco_leakage.tcl swaps, and no other, is resized (run 30: 54,483)
+# Every cell that flow/tench_rld/eco_leakage.tcl swaps, and no other, is resized (run 31: 53,768)
 [[goal]]
 figure = "cells_resized"
-min = 54483
-max = 54483
+min = 53768
+max = 53768
 
 # The project's checks on the ECO database, each with one deliberate fault. The RTL's own faults (the
 # four-state run, the row bench) are the block's, since the ECO changes no RTL.
