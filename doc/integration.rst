@@ -8,14 +8,11 @@ chain pass from each copy's east edge straight into the next copy's west edge, s
 wiring between instances. These notes are for release 1.2, the block with the reset repairs and
 release 1.1's leakage ECO on it (release notes, Release 1.2). Its behaviour at a reset is in Reset
 below and in the interface specification. Outline, pins, abutment, clocks' structure, power pins
-and test are release 1.1's unchanged. Release 1.2's views come from run 30 of the run records and
+and test are release 1.1's unchanged. Release 1.2's views come from run 31 of the run records and
 must be used, since its netlist and layout differ from release 1.1's. The timing, power and drop
 figures below are still release 1.1's, from run 25 (the ECO database and its views) unless a release
-1.0 run is named. They have not been measured again on release 1.2's views; run 30's sign-off and
-check figures are in the release notes, Release 1.2. In release 1.2's views the four port arcs
-through the AXI ready latch (rst_n setup and the latest output of awready, wready and arready)
-disagree with the block's own timing by up to 948 ps, so the top should time rst_n against its port
-budget (Reset) rather than against the view's setup arc.
+1.0 run is named. They have not been measured again on release 1.2's views; run 31's sign-off and
+check figures are in the release notes, Release 1.2.
 
 Hand-off views
 --------------
@@ -75,7 +72,9 @@ FF      620   within 0.1 ps    -0.3 ps (scan_out[3])          +0.4 ps (scan_out[
 
 The views relate every port to clk. The AXI ports are timed against the block's aclk, which it
 makes itself, so views.tcl adds their arcs with reference to the rising clk edge on which aclk
-rises, measured through the divider flop, the clock select and the aclk tree. The models cannot
+rises, measured through the divider flop, the clock select and the aclk tree. rst_n reaches both
+clk registers and the slave's aclk registers, so its setup and hold arcs are timed the same way,
+over both, in place of the model's, which cover the clk registers only. The models cannot
 say that only every other clk edge carries an AXI transfer, so the chip times the AXI paths with a
 multicycle of two clk cycles for setup and one for hold, as it does inside its own controller. The
 views carry no derates or clock uncertainty, so the chip applies its own. Fourteen ports have no

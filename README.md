@@ -6,72 +6,62 @@ a 64-bit chain, corrects it for pile-up (Coates), runs eight Richardson-Lucy ite
 pulse kernel, and sends the four strongest echoes east on a 32-bit result chain. A 500 MHz
 AXI4-Lite slave loads the kernel table. The chip abuts eight copies west to east.
 
-![Routed layout, run 30 (release 1.2's block)](runs/route.png)
+![Routed layout, run 31 (release 1.2's block)](runs/route.png)
 
 ## Status
 
 Release 1.2 is the block with the reset repairs of the interface specification (sections Reset,
 Result chain and Requests during a reset), with release 1.1's outline, pins, flow, ECO rounds and
-leakage ECO. The AXI slave accepts no request at an edge at which the clk logic is in reset,
-whatever the aclk phase at which rst_n falls, and answers every request that was open; the result
-hop takes no word at the reset edge and sends a reset word after every reset, on which the
-collector drops every partial packet; and the RTL's aclk changes in the same simulation step as clk
-(Tench-RLD release notes, Release 1.2). The RTL, testbench, row bench and interface are release
-1.2's from commit 869c161 on. The figures below come from run 30, which built the files of commit
-997c8d6, and its sign-off ran at commit 304785b.
+leakage ECO. The block takes a reset only at an aclk edge, at which the AXI slave samples rst_n
+itself and stops, so no request is accepted at an edge at which the clk logic is in reset, whatever
+the aclk phase at which rst_n falls, and every request that was open is answered. The result hop
+takes no word at the reset edge and sends a reset word after every reset, on which the collector
+drops every partial packet, and the RTL's aclk changes in the same simulation step as clk
+(Tench-RLD release notes, Release 1.2). The RTL, testbench and interface are release 1.2's from
+commit 0b69cbb on. The figures below come from run 31, which built the files of commit 340c019,
+and its sign-off ran with the configuration of commit 68415ac.
 
-Release 1.2 is **not signed off**. Run 30 built the block from synthesis to its final database, GDS
+Release 1.2 is **not signed off**. Run 31 built the block from synthesis to its final database, GDS
 and views, and the leakage ECO on it, which is release 1.2's database. One `make signoff
-SIGNOFF_ARGS=--record` ran the ECO configuration's sign-off and the project's checks on both
-databases; the block's own sign-off stopped at once on a pending row whose reason was too short and
-ran again alone with the same arguments after the fix. A second run of both configurations without
---record then passed record (23 of 23 figures within 2% of runs/signoff.csv) and ended like the
-first (runs/excerpts/run30_make_signoff.txt). Both end **SIGNOFF OPEN**, 28 checks passed each, and
-every failure is a row of tb/pending:
+SIGNOFF_ARGS=--record` ran both sign-off configurations and the project's checks on both databases.
+The ECO configuration failed there on one goal only, its resized-cell count, which still held run
+30's 54,483 where the ECO swapped 53,768 cells. The goal was set to the ECO's count and that
+sign-off ran again alone with the same arguments (runs/excerpts/run31_make_signoff.txt). Both
+configurations end **SIGNOFF OPEN**, and every failure is a row of tb/pending:
 
 - gatesim, both configurations ('tool:'). Sign-off's gatesim writes the aclk divider as a
   nonblocking assignment without delay, so aclk rises after the clk flops have changed, and the three
   runs that reset the block in operation fail at the bench's reset checks on both netlists (`read
-  accepted at L+22`, that is E+6, where the RTL gives E+7 or E+8). The project's
+  accepted at R+22`, that is E+6, where the RTL gives E+7 or E+8). The project's
   scripts/gate_sim.sh stands in and passes 44 of 44 runs on the synthesized netlist, the block's
   final netlist and the ECO's.
-- The ECO's two setup goals ('tool:'). Sign-off's setup figures take the AXI ready latch's 'latch
-  setup' item as the worst setup slack. The latch takes rst_n about half a clk cycle after it opens,
-  so it borrows and the timer gives it exactly 0, and every mode then reads 0.000 ns against the
-  +20 ps target. The next items of sign-off's own list read +35.6 ps (func, SS) and +3,539.8 ps
-  (shift, SS) on the ECO database, and the leakage ECO's own timing, which leaves out a latch D at
-  zero slack, read +25.1 ps.
-- Faults that their checks cannot show, because those checks fail without them: late_view_output
-  and late_early_view_output in both configurations, and open_rl_gate on the block.
-- check_liberty, on both databases. Four port arcs through the ready latch differ from the block's
-  own timing: rst_n setup by up to -947.7 ps and the readies' latest output by up to +511.6 ps. The
-  other 616 arcs a corner are within 10 ps.
-- check_power_ratio on the block database before its leakage ECO: 15.6% (idle 2.018 of 12.920 mW at
-  the rated load), over the 15% limit. On the ECO database, the release's, it passes at 11.3%.
+- check_power_ratio on the block database before its leakage ECO: 15.5% (idle 2.008 of 12.920 mW
+  at the rated load), over the 15% limit, and with it the fault open_rl_gate, whose check fails
+  without the fault. On the ECO database, the release's, the check passes at 11.4%.
 
-### Release 1.2 targets (run 30)
+### Release 1.2 targets (run 31)
 
-Sign-off's figures from run 30's sign-off and the project's checks from the same `make signoff`,
+Sign-off's figures from run 31's sign-off and the project's checks from the same `make signoff`,
 on the ECO database (the release) unless a row says the block's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, every mode (ready latch aside) | 1.0 GHz | setup +69.5 ps (block), +35.6 ps (ECO), func; the latch reads 0 as it borrows | sign-off slack, run 30 |
-| ECO setup WNS at SS, every mode | at least +20 ps | 0.000 ns in sign-off's figure (the latch, tool row); +35.6 ps on sign-off's next item; +25.1 ps in the ECO's own timing | sign-off goals, eco_leakage, run 30 |
-| Hold at FF, every mode | no worse than release 1.0 (+5.6 func, +4.3 shift) | +6.3 ps (func), +6.9 ps (shift); block +7.5, +6.8 | sign-off goals, run 30 |
-| Only masters change | 0 added, removed, moved, rerouted | 0, 0, 0, 0; 54,483 cells resized | sign-off frozen, run 30 |
-| Standard-cell leakage at SS, func mode | at least 40% below the block | 0.2639 mW against 0.7240 mW, 63.5% less | check_leakage, run 30 |
-| Idle over rated-load cell power | at most 15% | 11.3% (1.348 of 11.920 mW); block 15.6%, a miss | check_power_ratio, run 30 |
-| Clock insertion, skew (clk, aclk) at SS | 350 / 420 ps, 80 ps | 279.9, 322.9 ps; 47.9, 13.3 ps | check_clock_tree, run 30 |
-| Clock pin slew at TT | 60 ps | 54.0 ps (block) | sign-off clocks, run 30 |
-| Static IR drop | 3% | 0.75% (block) | sign-off ir, run 30 |
-| SLVT share | at most 32% | 0.12% | check_vt_mix, run 30 |
-| Liberty models SS, TT, FF | within 10 ps | 616 of 620 arcs a corner; the four through the ready latch off by up to 947.7 ps, a miss | check_liberty, run 30 |
-| Chain hops between abutting copies | met | setup +184.5 ps (SS), hold +89.2 ps (FF, early view) | check_abutment, run 30 |
-| Outline, pin pairs, scan | as release 1.0 | 10 of 10 floorplan checks; shift simulation of the ECO netlist passes 7,115 bits | check_floorplan, shift_sim, run 30 |
-| Four-state outputs after reset | none unknown | none in 400 cycles | four_state_sim, run 30 |
-| Bench on the netlists | every run | 44 of 44 on each of three netlists (sign-off's gatesim is a tool row) | gate_sim.sh, run 30 |
-| Whole-block power, SRAMs at 1.5 mW each | -- | 28.94 mW (block 30.05 mW) | sign-off power, run 30 |
+| Core clock at SS, every mode | 1.0 GHz | setup +51.7 ps (block), +24.8 ps (ECO), func | sign-off slack, run 31 |
+| ECO setup WNS at SS, every mode | at least +20 ps | +24.8 ps (func), +4,658.7 ps (shift) | sign-off goals, run 31 |
+| Hold at FF, every mode | no worse than release 1.0 (+5.6 func, +4.3 shift) | +8.0 ps (func), +7.8 ps (shift); block +2.2, +1.1 ps | sign-off goals and slack, run 31 |
+| Only masters change | 0 added, removed, moved, rerouted | 0, 0, 0, 0; 53,768 cells resized | sign-off frozen, run 31 |
+| Standard-cell leakage at SS, func mode | at least 40% below the block | 0.2593 mW against 0.7185 mW, 63.9% less | check_leakage, run 31 |
+| Idle over rated-load cell power | at most 15% | 11.4% (1.348 of 11.820 mW); block 15.5%, a miss | check_power_ratio, run 31 |
+| Clock insertion, skew (clk, aclk) at SS | 350 / 420 ps, 80 ps | mean 277.4, 312.0 ps (max 299.6, 326.8); skew 40.6, 28.1 ps | check_clock_tree, run 31 |
+| Clock pin slew at TT | 60 ps | 56.9 ps (block 57.3 ps) | sign-off clocks, run 31 |
+| Static IR drop | 3% | 1.12% (block 1.13%) | sign-off ir, run 31 |
+| SLVT share | at most 32% | 0.11% | check_vt_mix, run 31 |
+| Liberty models SS, TT, FF | within 10 ps | 620 of 620 arcs a corner within 1.0 ps, on both databases | check_liberty, run 31 |
+| Chain hops between abutting copies | met | setup +167.2 ps (SS), hold +84.9 ps (FF, early view) | check_abutment, run 31 |
+| Outline, pin pairs, scan | as release 1.0 | 10 of 10 floorplan checks; shift simulation of the ECO netlist passes 7,115 bits | check_floorplan, shift_sim, run 31 |
+| Four-state outputs after reset | none unknown | none in 400 cycles | four_state_sim, run 31 |
+| Bench on the netlists | every run | 44 of 44 on each of three netlists (sign-off's gatesim is a tool row) | gate_sim.sh, run 31 |
+| Whole-block power, SRAMs at 1.5 mW each | -- | 28.89 mW (block 30.00 mW) | sign-off power, run 31 |
 
 Releases 1.1 (commit cf0b162) and 1.0 (commit 1851640) were signed off by their release runs (runs
 27 and 20) with the idle ratio taken against the workload's faster window, which holds about 16%
@@ -142,29 +132,31 @@ items are listed under the table.
 
 The testbench passes all eleven runs on the RTL, and the row bench (scripts/row_sim.sh) passes its
 three runs of three chained instances, among them the splice run of a reset that cuts two packets.
-Every check added for the reset repairs and the AXI ready gate fails on the RTL before them. In run
-30's sign-off coverage is 99.7% of lines and 99.5% of branches, and mutants are 27 of 30 and 20 of
-20 control mutants caught in the default draw, and 29 of 30 and 20 of 20 with --seed 1 (a run of
-its own on this RTL). tench_clock_reset is kept out of the mutant runs, because
+Every check added for the reset repairs fails on the RTL before them, and the reset checks counted
+from R fail on an RTL whose core reset register takes rst_n at every clk edge (`hist_out_valid 0,
+expected 1 (forwarded beat)`). In run 31's sign-off coverage is 99.7% of lines and 99.5% of
+branches, and mutants are 27 of 30 and 20 of 20 control mutants caught in the default draw.
+tench_clock_reset, which holds the core reset register, is kept out of the mutant runs, because
 Yosys writes the divider's blocking assignment back as a plain flop. Survivors 22 (the reset word's
-priority over local words), 27 (picker rise1) and 29 (RL state[2]) of the default draw and 15 (RL
-gate enable) of the second change no output of the block: tests/proofs/run.sh proves them by pdr
-and k-induction, and its three controls fail (22 and its control on commit 869c161, the others on
-cd8ebc9's RTL, whose picker and RL engine are unchanged). The bench's vectors hit exact ties at
-every rounding point of the model in both lanes. Ties inside the reciprocal and the log
-interpolation are not targeted.
+priority over local words), 27 (picker rise1) and 29 (RL state[2]) of the default draw, and 15 (RL
+gate enable) of the --seed 1 draw of run 30, change no output of the block: tests/proofs/run.sh
+proves them by pdr and k-induction, and its three controls fail (22 and its control on commit
+869c161, the others on cd8ebc9's RTL, whose picker and RL engine are unchanged). The --seed 1 draw
+has not been run on this RTL. The bench's vectors hit exact ties at every rounding point of the
+model in both lanes. Ties inside the reciprocal and the log interpolation are not targeted.
 
 Known weaknesses of the checks: sign-off's DRC samples 57 of the die's 285 windows a draw, and
 ASAP7 has no LVS deck, so LVS traces metal to the cells' pins without extracting devices. Sign-off's
 gatesim cannot run the repaired netlists (tb/pending), and the project's gate_sim.sh that stands in
-uses the kit's typical Liberty functions through Yosys with no delays. The Liberty views' four arcs
-through the AXI ready latch disagree with the block's own timing, and which side the top should use
-there has not been worked out. A reset word can drop a packet of an instance east of the reset one,
-whose point is then lost. The withdrawal of a response that the master has not taken when the aclk
-reset acts is not tested. The SRAMs are empty cells in the GDS with typical timing views only. Idle
-power of the whole block, SRAMs included, is not measured. The functional view SDC is not stable
-byte for byte, because OpenSTA's write_sdc puts the SRAM masters' derate lines in an order that
-changes between runs (run 27).
+uses the kit's typical Liberty functions through Yosys with no delays. The bench cannot pin the
+outcome of a kernel write or read cut by a reset to one edge, since the ports do not show when the
+table port wrote or returned the word, so it accepts either outcome there. The row bench requires
+that nothing leaves an instance from L+1 to E, which is stricter than the interface (a word may be
+handed over at R+1) and holds only because the east neighbour takes nothing at those edges. A reset
+word can drop a packet of an instance east of the reset one, whose point is then lost. The SRAMs
+are empty cells in the GDS with typical timing views only. Idle power of the whole block, SRAMs
+included, is not measured. The functional view SDC is not stable byte for byte, because OpenSTA's
+write_sdc puts the SRAM masters' derate lines in an order that changes between runs (run 27).
 
 ## Layout of the repository
 
@@ -203,9 +195,9 @@ steps, global and detailed routing, the two ECO rounds (eco, eco_spef, eco_secon
 database and GDS, the views (one corner a session) and the shift simulation. OpenROAD runs at 8
 threads, and at that count a rebuild repeats the databases byte for byte (runs 17 and 19). `make
 signoff` runs the whole sign-off and the project's own checks on the result, side by side, and
-`make signoff SIGNOFF_ARGS=--release` applies the release bars. In run 30 the block took 1 h 35 min from
-synthesis to its views on 15 cores, most of it in the three detailed routes (route 26 min, each ECO
-round about 27), the leakage ECO with its views 6.5 min, and make signoff 33 min.
+`make signoff SIGNOFF_ARGS=--release` applies the release bars. In run 31 the block took 1 h 40 min from
+synthesis to its views on 15 cores, most of it in the three detailed routes (route 29 min, the ECO
+rounds 28 and 27), the leakage ECO with its views 8 min, and make signoff 37 min.
 
 The leakage ECO (flow/tench_rld/eco_leakage.tcl) runs on the block's final database, into
 `build/tench_rld_leakage`: `make leakage` builds its database, GDS, views and shift simulation,
