@@ -35,7 +35,8 @@ Release 1.2 is **not signed off**. Its build, run 31 of the run records, made th
 synthesis to its final database, GDS and views, and the leakage ECO on that block, whose database is
 the release. ``make signoff SIGNOFF_ARGS=--record`` on them (the ECO's sign-off run again alone after
 its resized-cell goal was set to the ECO's own count) ended SIGNOFF OPEN for both configurations,
-with every failure listed in tb/pending:
+and a second run without --record passed record and ended the same, 28 checks passed on the block
+and 30 on the ECO, with every failure listed in tb/pending:
 
 - sign-off's gatesim on both, a tool row (Known limitations), with gate_sim.sh passing 44 of 44 runs
   on each of the three netlists in its place;
