@@ -137,14 +137,14 @@ three runs of three chained instances, among them the splice run of a reset that
 Every check added for the reset repairs fails on the RTL before them, and the reset checks counted
 from R fail on an RTL whose core reset register takes rst_n at every clk edge (`hist_out_valid 0,
 expected 1 (forwarded beat)`). In run 31's sign-off coverage is 99.7% of lines and 99.5% of
-branches, and mutants are 27 of 30 and 20 of 20 control mutants caught in the default draw.
+branches, and mutants are 27 of 30 and 20 of 20 control mutants caught in the default draw, and
+29 of 30 and 20 of 20 with --seed 1 (a run of its own on this RTL).
 tench_clock_reset, which holds the core reset register, is kept out of the mutant runs, because
 Yosys writes the divider's blocking assignment back as a plain flop. Survivors 22 (the reset word's
 priority over local words), 27 (picker rise1) and 29 (RL state[2]) of the default draw, and 15 (RL
-gate enable) of the --seed 1 draw of run 30, change no output of the block: tests/proofs/run.sh
+gate enable) of the second, change no output of the block: tests/proofs/run.sh
 proves them by pdr and k-induction, and its three controls fail (22 and its control on commit
-869c161, the others on cd8ebc9's RTL, whose picker and RL engine are unchanged). The --seed 1 draw
-has not been run on this RTL. The bench's vectors hit exact ties at every rounding point of the
+869c161, the others on cd8ebc9's RTL, whose picker, RL engine and result hop are unchanged). The bench's vectors hit exact ties at every rounding point of the
 model in both lanes. Ties inside the reciprocal and the log interpolation are not targeted.
 
 Known weaknesses of the checks: sign-off's DRC samples 57 of the die's 285 windows a draw, and
