@@ -241,10 +241,13 @@ Resets
 
 Every flop resets synchronously, because no ASAP7 scan flop has an asynchronous reset. rst_n is
 registered once in the clk domain (rst), and rst is registered twice more in the aclk domain
-(arst), so the AXI slave is held in reset for at least two aclk edges. The minimum length of rst_n
-is 16 clk cycles. That covers: one edge for the core reset register, one for the unit clock
-gates to open, four clk cycles for the two aclk reset registers, and one edge of active reset at
-every flop, with a margin for an aclk edge that falls in the wrong phase. Pipeline data flops
+(arst), so the AXI slave is held in reset for at least two aclk edges. The core reset register
+sets only at a clk edge at which aclk rises, where the slave samples rst_n itself, so the clk logic
+never enters reset while the slave can still accept a request. The minimum length of rst_n is 16
+clk cycles. That covers: up to two edges for the core reset register (one more when rst_n falls
+between aclk edges), one for the unit clock gates to open, four clk cycles for the two aclk reset
+registers, and one edge of active reset at every flop, with a margin for an aclk edge that falls
+in the wrong phase. Pipeline data flops
 have no reset; their valid flags do.
 
 DFT
