@@ -28,8 +28,9 @@ The ECO configuration failed there on one goal only, its resized-cell count, whi
 30's 54,483 where the ECO swapped 53,768 cells. The goal was set to the ECO's count and that
 sign-off ran again alone with the same arguments. A second run of both configurations at commit
 1953af9 without --record then passed record (23 of 23 figures within 2% of runs/signoff.csv) and
-ended like the first (runs/excerpts/run31_make_signoff.txt). Both configurations end **SIGNOFF OPEN**, the block
-with 28 checks passed and the ECO with 30, and every failure is a row of tb/pending:
+ended like the first (runs/excerpts/run31_make_signoff.txt). Both configurations end **SIGNOFF
+OPEN**, the block with 28 checks passed and the ECO with 30, and every failure is a row of
+tb/pending:
 
 - gatesim, both configurations ('tool:'). Sign-off's gatesim writes the aclk divider as a
   nonblocking assignment without delay, so aclk rises after the clk flops have changed, and the three
